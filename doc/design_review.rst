@@ -1,0 +1,182 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ==========================================================================
+
+==================================
+Kinross-PRD receiver: design review
+==================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+timing, area and power budgets. Each finding below was shown with a failing
+case. The plan and this specification were then corrected, and no requirement
+was eased. A second reading of the plan added the cases of section 3.
+
+2 Findings
+==========
+
+The findings are listed below in order of severity, with the fix and the test
+or run that covers each. Bench runs are named by their plusargs (see the
+testbench description).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - With chain_out_ready registered at its pin, a word offered in the
+       cycle in which ready falls is overwritten and lost, and one word is
+       sent twice when ready rises again.
+     - serious
+     - The output register's hold enable comes from the chain_out_ready pin
+       without a register. A two-entry buffer behind chain_in lets
+       chain_in_ready stay a register, one cycle behind.
+     - bench run ``test=chain`` (random ready gaps and chain_in traffic,
+       every word scoreboarded)
+   * - 2
+     - A write whose request has reached the sample side when config_rst_n
+       falls is performed with cleared address and data. A read whose
+       acknowledge is in flight when sample_rst_n falls returns cleared data.
+     - serious
+     - Held address, data, write flag and read data have no reset. Only the
+       request and acknowledge levels are cleared. The interface
+       specification gives the outcome for each handshake cycle.
+     - bench runs ``test=resets`` and ``test=reset_handshake``
+   * - 3
+     - An asynchronously asserted reset can drop chain_out_valid,
+       chain_in_ready, trigger_out or strobe_out between clock edges, which a
+       live neighbour may see half-changed.
+     - serious
+     - The whole sample domain takes a reset synchronized on both edges, so
+       every register changes only at a clock edge. sample_clk runs during
+       reset.
+     - bench run ``test=reset_edges`` (reset at random offsets within the
+       cycle, assertions on the outputs)
+   * - 4
+     - A FIR2 pass streamed back to back at R = 8 leaves each group without
+       FIR1 slots for 64 cycles, and holding the waiting CIC outputs takes
+       about 3,000 flops.
+     - serious
+     - Stream steps take every other cycle between the window edges, so FIR1
+       work never waits for more than two CIC outputs. A four-entry buffer
+       per channel holds them.
+     - bench run ``test=workload`` (16,000 tap-products per 1,000 cycles),
+       the lag assertion in the filter engine, and the schedule model
+   * - 5
+     - Each instance passes the trigger north one cycle later, so in
+       continuous mode the four ports opened and decimated on different
+       samples.
+     - moderate
+     - GATE_DELAY applies in both modes and restart happens at the first
+       delayed trigger. The chip sets GATE_DELAY to a base value plus 3 - k.
+     - FIGURE trigger_gate_cycles in ``test=workload``
+   * - 6
+     - With field g at bits 18g to 18g + 17, groups 2 and 3 read their
+       coefficients from the low SRAM up to 2.7 mm away.
+     - moderate
+     - Each SRAM word holds the fields of the groups above it, from bit 0.
+     - placed timing of the coefficient paths (run records)
+   * - 7
+     - With a point starting only at a pass, POINT_LENGTH = 1 and a strobe
+       every 32 cycles aborted every point.
+     - moderate
+     - A point without a pending bank starts at the first FIR2 output whose
+       inputs reach the strobe's block. The specification gives the shortest
+       strobe spacing at which every point completes.
+     - bench run ``test=points``
+   * - 8
+     - A pulse-parameter write in the cycle in which a pass takes the pending
+       bank restarted the generator on the bank just made active.
+     - moderate
+     - The write cancels the pending bank and the swap in that cycle, and
+       the generator targets the bank that is idle afterwards.
+     - bench run ``test=swap``
+   * - 9
+     - A tag that counts drops must be stored with each result, which the
+       64-bit buffer word has no room for.
+     - moderate
+     - The tag counts delivered results. Drops go to a saturating counter and
+       a sticky status bit.
+     - bench run ``test=overflow``
+   * - 10
+     - The early SRAM clock alone cannot meet the SRAM input hold of 1.03 ns
+       at the slow corner.
+     - moderate
+     - The SRAM clock is taken 0.3 to 0.4 ns early and about 0.3 ns of delay
+       cells is budgeted on each written input.
+     - hold slack in sign-off timing on the routed layout (open until the
+       layout is routed)
+   * - 11
+     - The block took the whole IR-drop limit, which the chip's TopMetal2 grid
+       adds to.
+     - moderate
+     - The limit stays 3% from the block's TopMetal1 pins. The grid is sized
+       for 2%, and the integration notes leave 1% to the chip.
+     - sign-off ir figure on the routed layout (open until the layout is
+       routed)
+   * - 12
+     - result_fifo at x = 2.94 mm left a 31 um channel after history_test.
+     - minor
+     - result_fifo starts at x = 2.95 mm.
+     - the floorplan check in CI
+
+3 Further cases
+===============
+
+The cases below came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 13
+     - The strobe reaches instance k one cycle later than instance k - 1, so
+       the four ports would start the same point on different outputs, or
+       swap banks a pass apart.
+     - serious
+     - STROBE_DELAY delays the strobe inside the instance, set to 3 - k by
+       the chip. The strobe is stamped with a CIC block, the same in every
+       instance.
+     - bench run ``test=points`` (stamp alignment)
+   * - 14
+     - The outputs of a pass come a few cycles apart, so two points of
+       length 1 could reach the ratio unit four cycles apart.
+     - moderate
+     - The outputs of a pass wait in a G-entry buffer and are released one
+       every 4R cycles.
+     - bench run ``test=points`` (strobes at the shortest spacing)
+   * - 15
+     - With an asynchronous reset on the logic behind the chain's pin
+       registers, a partly cleared result could leave as valid.
+     - serious
+     - The whole sample domain uses the reset synchronized on both edges
+       (finding 3).
+     - bench run ``test=reset_edges``
+   * - 16
+     - A pulse-parameter write between a strobe and its pass left open
+       whether the point used the old or new bank.
+     - moderate
+     - The write also cancels the swap that the strobe requested. The point
+       still counts from that pass, with the active bank.
+     - bench run ``test=swap``
+   * - 17
+     - A sample-domain reset while the master still holds config_req after
+       config_ack made the sample side perform the access again.
+     - moderate
+     - The config side holds config_ack until config_req falls and issues no
+       new request until then.
+     - bench run ``test=reset_handshake``

@@ -1,0 +1,220 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and ordering rules
+.. ==========================================================================
+
+=====================================
+Kinross-PRD receiver macro: interface
+=====================================
+
+1 Ports
+=======
+
+Every port is registered right at its pin. Budgets count from the mean clock
+arrival at the registers. The ports are listed below.
+
+======================  ===  =====  =====  ============  ==========
+Port                    Dir  Width  Edge   Clock         Delay (ns)
+======================  ===  =====  =====  ============  ==========
+sample_clk              in   1      west
+sample_rst_n            in   1      west
+adc_reference_data      in   16     west   sample_clk    3.6
+adc_test_data           in   16     west   sample_clk    3.6
+trigger_in              in   1      south  sample_clk    2.8
+strobe_in               in   1      south  sample_clk    2.8
+trigger_out             out  1      north  sample_clk    2.8
+strobe_out              out  1      north  sample_clk    2.8
+chain_in_data           in   64     south  sample_clk    2.8
+chain_in_tag            in   8      south  sample_clk    2.8
+chain_in_valid          in   1      south  sample_clk    2.8
+chain_in_ready          out  1      south  sample_clk    2.8
+chain_out_data          out  64     north  sample_clk    2.8
+chain_out_tag           out  8      north  sample_clk    2.8
+chain_out_valid         out  1      north  sample_clk    2.8
+chain_out_ready         in   1      north  sample_clk    2.8
+config_clk              in   1      east
+config_rst_n            in   1      east
+config_req              in   1      east   config_clk    16
+config_write            in   1      east   config_clk    16
+config_addr             in   12     east   config_clk    16
+config_wdata            in   32     east   config_clk    16
+config_ack              out  1      east   config_clk    16
+config_rdata            out  32     east   config_clk    16
+test_mode               in   1      east   static
+scan_en                 in   1      east   static
+scan_in                 in   16     east   shift clocks  16 (shift)
+scan_out                out  16     east   shift clocks  16 (shift)
+======================  ===  =====  =====  ============  ==========
+
+ADC words are two's complement and are taken every cycle with no
+back-pressure.
+
+2 Trigger, strobe and result chain
+==================================
+
+2.1 Pass-through
+----------------
+
+trigger_out and strobe_out repeat trigger_in and strobe_in one cycle later.
+A trigger that is high in cycle ``c`` acts on the ADC words captured in cycle
+``c + 3 + GATE_DELAY``, and a strobe on the sample captured in cycle
+``c + 3 + STROBE_DELAY``. With GATE_DELAY = 0 the trigger-to-gate latency is
+3 cycles.
+
+2.2 Chain
+---------
+
+A word moves on the chain in every cycle in which valid and ready are both
+high at a clock edge. chain_in_ready is a register. chain_out_ready is read
+without a register, as the hold enable of the output register. A two-entry
+buffer behind chain_in takes the words that arrive while chain_in_ready
+follows chain_out_ready one cycle late.
+
+* A word accepted from chain_in is on chain_out two cycles later while
+  chain_out_ready stays high.
+* Pass-through has priority over own results. An own result goes out only
+  in a cycle in which no pass-through word is waiting.
+* No word is lost, repeated or reordered, whatever the pattern of
+  chain_out_ready and chain_in_valid.
+* The bottom instance of a column has chain_in_valid tied low.
+
+3 Register port
+===============
+
+3.1 Handshake
+-------------
+
+The port is a four-phase request and acknowledge port on config_clk. The
+master sets config_write, config_addr and config_wdata, raises config_req,
+and holds them until config_ack is high. It then lowers config_req, and may
+start the next access once config_ack is low. config_rdata is valid while
+config_ack is high after a read.
+
+Counting config_clk edges from the edge that first samples config_req high
+(edge 0), the held registers load and the request level rises at edge 1. The
+sample side sees the request two sample_clk edges later, performs the access
+at the next edge and raises the acknowledge level. The config side sees it
+two config_clk edges later and raises config_ack (with config_rdata) at the
+edge after that, and lowers the request level at the same edge. config_ack
+falls at the first edge that samples config_req low, once the acknowledge
+level has fallen. An access takes four to five config_clk cycles from
+config_req to config_ack.
+
+config_ack stays high until config_req falls, and no new request is issued
+until then, so a reset of the sample domain never repeats an access that
+config_ack has already reported.
+
+3.2 Resets during an access
+---------------------------
+
+No access starts while either domain is in reset. An access caught by a reset
+is performed whole or not at all, with the outcomes below. "Edge" counts as in
+section 3.1, and an assertion between two edges is placed after the earlier
+one.
+
+=====================================================  ==================================================
+Reset asserted                                          Outcome
+=====================================================  ==================================================
+config_rst_n before edge 1                              not performed
+config_rst_n after edge 1, before edge 2                performed or not; config_ack does not rise
+config_rst_n after edge 2                               performed; config_ack does not rise
+sample_rst_n before the request reaches the sample      performed after the sample domain leaves reset
+side                                                    (on reset register values)
+sample_rst_n after the access, acknowledge not yet      performed again after the reset, or kept from
+seen by the config side                                 before it; config_ack rises once
+sample_rst_n after config_ack rose                      nothing is repeated
+=====================================================  ==================================================
+
+A read that completes after a sample-domain reset returns the register's
+value after the reset. The master must keep config_req high through a
+sample-domain reset; it then sees config_ack rise exactly once for the access.
+After config_rst_n, the master starts again with config_req low.
+
+3.3 Registers
+-------------
+
+Addresses are register numbers on config_addr. Unlisted addresses read as
+zero and ignore writes. Registers marked "fixed while armed" ignore writes
+while CONTROL.ARM is 1. The registers are listed below.
+
+======  ================  =====  ======  ======  =============================================
+Addr    Name              Bits   Access  Reset   Meaning
+======  ================  =====  ======  ======  =============================================
+0x000   CONTROL           1:0    RW      0       bit 0 ARM, bit 1 WINDOWED (fixed while armed)
+0x001   INSTANCE_ID       1:0    RW      0       tag bits 7 and 6
+0x002   NCO_FREQUENCY     31:0   RW      0       phase step per sample; fixed while armed
+0x003   CIC_RATIO         12:0   RW      8       R, 8 to 4,096; fixed while armed
+0x004   CIC_SHIFT         5:0    RW      15      right shift of the CIC output, 0 to 60; fixed
+                                                 while armed
+0x005   GATE_DELAY        15:0   RW      0       extra trigger delay in cycles
+0x006   GATE_WIDTH        15:0   RW      0       window length in samples (windowed mode)
+0x007   FIR2_LENGTH       7:0    RW      64      L2, 8 to 250 and at most 2GR; fixed while armed
+0x008   POINT_LENGTH      15:0   RW      0       FIR2 outputs per point, minus one
+0x009   SETTLE_OUTPUTS    15:0   RW      0       FIR2 outputs skipped after the strobe
+0x00A   STROBE_DELAY      2:0    RW      0       extra strobe delay in cycles
+0x00B   PULSE_PERIOD      15:0   RW      0x0800  pulse period in 1/256 FIR2 input samples;
+                                                 a write starts the generator
+0x00C   PULSE_DUTY        7:0    RW      128     duty cycle in 1/256; a write starts the
+                                                 generator
+0x010   STATUS            24:0   R/W1C   0       see below
+0x011   ABORT_COUNT       15:0   R/W     0       aborted points, saturating; a write clears it
+0x012   DROP_COUNT        15:0   R/W     0       dropped results, saturating; a write clears it
+0x100   FIR1_COEFFICIENT  17:0   RW      0       h1[k] at 0x100 + k, k = 0 to L1 - 1; fixed
+                                                 while armed
+======  ================  =====  ======  ======  =============================================
+
+Reads return unused bits as zero. FIR1_COEFFICIENT reads back its 18 bits
+in bits 17 to 0.
+
+The STATUS bits are listed below. Only DROPPED is cleared by writing 1; the
+other bits ignore writes.
+
+====  =================  ==========================================================
+Bit   Name               Meaning
+====  =================  ==========================================================
+0     CONFIG_REFUSED     the last write of ARM = 1 was refused
+1     REFUSED_RATIO      CIC_RATIO outside 8 to 4,096
+2     REFUSED_SHIFT      CIC_SHIFT above 60
+3     REFUSED_LENGTH     FIR2_LENGTH outside 8 to 256 - 2(G - 1)
+4     REFUSED_SLOTS      FIR2_LENGTH above 2GR: the lanes have too few slots
+8     ARMED              CONTROL.ARM
+9     RUNNING            the datapath has restarted since arming
+10    GENERATOR_BUSY     the generator is running
+11    GENERATOR_REFUSED  the last generator request was refused
+12    BANK_PENDING       a generated bank waits for a swap
+13    ACTIVE_BANK        0 for bank A, 1 for bank B
+14    POINT_ACTIVE       a point is in progress
+15    DROPPED            a result was dropped (sticky, write 1 to clear)
+24:16 RESULT_COUNT       results waiting in the buffer, 0 to 256
+====  =================  ==========================================================
+
+Bits 1 to 4 describe the last write of ARM = 1 and are cleared by the next
+one. A write of ARM = 1 while armed changes nothing, and a write of ARM = 0
+then 1 restarts the receiver at the next trigger.
+
+4 Requests that meet
+====================
+
+The cases in which two requests can meet on one address or resource have the
+outcomes below.
+
+=================================================  =================================================
+Case                                               Outcome
+=================================================  =================================================
+pulse-parameter write in the cycle in which a      the pass keeps the active bank; the pending bank
+pass that would swap starts                        and the swap request are cancelled; the generator
+                                                   restarts on the idle bank
+pulse-parameter write while the generator runs     the generator restarts with the new values
+strobe during a point                              the point ends without a result and ABORT_COUNT
+                                                   counts it; the strobe starts a new point
+strobe while the previous point waits for its      the previous point completes; the new point
+last outputs to pass the pipeline                  starts as usual
+chain pass-through and an own result in one cycle  pass-through goes first; the own result waits
+result with the buffer full                        dropped; DROP_COUNT and STATUS.DROPPED
+read of ABORT_COUNT or DROP_COUNT in the cycle     the read returns the value before the event
+of an event
+write that clears a counter in the cycle of an     the counter is zero afterwards
+event
+register write and an internal status update       the write wins
+in one cycle
+=================================================  =================================================

@@ -1,0 +1,578 @@
+.. ==========================================================================
+.. specification.rst
+.. Kinross-PRD receiver macro specification
+.. ==========================================================================
+
+==========================================
+Kinross-PRD receiver macro: specification
+==========================================
+
+1 Design
+========
+
+Kinross-PRD is the receiver detector of one test port of a four-port pulsed
+network analyzer. An instance takes the port's reference (a) and test (b) IF
+streams from the adjacent ADC capture block, mixes both to baseband with one
+NCO, decimates them through a CIC and two FIR stages, sums each measurement
+point and sends the complex ratio b/a up a result chain as two FP32 words.
+The second FIR stage has coefficients that the macro generates itself from the
+pulse period and duty cycle, so that it nulls the sidelines that pulsed
+operation puts at every multiple of the pulse rate.
+
+The chip stacks four instances in a column by abutment. The block is hardened
+as one level, ``kinross``, in IHP SG13G2 on Metal1 to TopMetal1, at 125 MHz at
+the slow corner (1.08 V, 125 C).
+
+The four real channels (reference I and Q, test I and Q) run in lockstep. They
+share the NCO phase, the CIC ratio, every decimation phase and every
+coefficient, so one control path serves all four. Channel numbers used below
+are 0 = reference I, 1 = reference Q, 2 = test I and 3 = test Q.
+
+The parameter ``LANES`` (16; 4 to 20 in steps of four) sets the number of MAC
+lanes. ``G = LANES / 4`` is the number of lane groups and ``L1 = 2 x LANES``
+is the first FIR stage's length. All figures below are for ``LANES = 16``
+unless a formula is given.
+
+2 Data flow and arithmetic
+==========================
+
+This section defines every result bit. The Python reference model in model/
+implements it, and the testbench compares the design against it.
+
+2.1 Notation
+------------
+
+``rhe(v, k)`` is the integer ``v / 2^k`` rounded to nearest with ties to even,
+and ``rhe(v, 0) = v``. ``sat24(v)`` clamps ``v`` to ``[-2^23, 2^23 - 1]``.
+``>>`` is an arithmetic shift that rounds toward minus infinity. Sums marked
+"48-bit" and "84-bit" wrap in two's complement at that width.
+
+2.2 Gate and restart
+--------------------
+
+Both ADC words are registered at the pins every cycle. A trigger that is high
+at ``trigger_in`` in cycle ``c`` acts on the ADC words captured in cycle
+``c + 3 + GATE_DELAY``. A trigger that arrives while an earlier one is still
+being delayed replaces it.
+
+The receiver is armed by writing CONTROL.ARM = 1 with a valid configuration
+(see the register description in the interface specification). The first
+delayed trigger after arming restarts the datapath: the words captured in that
+cycle are sample ``n = 0``, every later cycle adds one to ``n``, and the NCO,
+CIC, FIR, history and point state all start from zero. Before the restart the
+datapath is at rest and produces nothing.
+
+The gate passes a sample or replaces both words by zero.
+
+* Continuous mode (CONTROL.WINDOWED = 0): the gate is open from ``n = 0`` on.
+  Later triggers have no effect on the gate.
+* Windowed mode (CONTROL.WINDOWED = 1): each delayed trigger opens the gate for
+  ``GATE_WIDTH`` samples, starting with the sample that it acts on. A delayed
+  trigger that lands inside a window starts a new window there.
+
+Writing CONTROL.ARM = 0 stops the datapath at once. A point in progress is
+dropped without a result and without counting an abort. Results already in
+the result buffer are kept and delivered.
+
+Because every instance passes the trigger north one cycle after it enters, the
+chip sets ``GATE_DELAY`` to a base value plus ``3 - k`` in instance ``k``
+(counted from the bottom, 0 to 3), and all four ports then restart and gate on
+the same ADC sample.
+
+2.3 NCO
+-------
+
+The phase of sample ``n`` is ``phi(n) = (NCO_FREQUENCY x n) mod 2^32``. Its top
+18 bits ``p = phi >> 14`` give the quadrant ``q = p >> 16`` and the residual
+angle ``r = p mod 2^16``, in units of ``(pi/2) / 2^16``.
+
+Cosine and sine come from a 16-iteration CORDIC in rotation mode. It starts at
+``x = 79590``, ``y = 0``, ``z = r`` and, for ``i = 0`` to ``15``, computes from
+the old values:
+
+* if ``z >= 0``: ``x' = x - (y >> i)``, ``y' = y + (x >> i)``, ``z' = z - A[i]``
+* else: ``x' = x + (y >> i)``, ``y' = y - (x >> i)``, ``z' = z + A[i]``
+
+with the angle table below. ``x`` and ``y`` need 20 bits and ``z`` 18 bits,
+so no step overflows.
+
+.. code-block:: text
+
+   A = 32768 19344 10221 5188 2604 1303 652 326 163 81 41 20 10 5 3 1
+
+The final ``x`` and ``y`` are clamped to ``[-131071, 131071]`` and rotated by
+the quadrant into the 18-bit cosine ``C`` and sine ``S``:
+
+===========  ======  ======
+Quadrant q   C       S
+===========  ======  ======
+0            x       y
+1            -y      x
+2            -x      -y
+3            y       -x
+===========  ======  ======
+
+2.4 Mixers
+----------
+
+For the gated ADC word ``d`` (reference or test) of sample ``n``, the mixer
+gives ``I = rhe(d x C, 9)`` and ``Q = rhe(-(d x S), 9)``. Both fit in 24 bits
+(``32768 x 131071 / 512 < 2^23``), so no saturation is needed.
+
+2.5 CIC decimators
+------------------
+
+Each channel has five integrators, decimation by ``R = CIC_RATIO`` (8 to
+4,096) and five combs with a differential delay of one, all 84-bit. The
+integrators advance on every sample. CIC output ``i`` (``i >= 0``) is taken from
+the last integrator's value after sample ``iR + R - 1``, passed through the
+five combs, and scaled:
+
+``x[i] = sat24(rhe(comb5(i), CIC_SHIFT))``
+
+with ``CIC_SHIFT`` from 0 to 60. The CIC gain is ``R^5``, so
+``CIC_SHIFT = 5 log2 R`` gives unity gain for a power-of-two ratio. Samples
+``iR`` to ``iR + R - 1`` form CIC block ``i``.
+
+2.6 First FIR stage
+-------------------
+
+The first stage decimates by ``D1 = 2`` with ``L1`` coefficients ``h1[k]``
+(signed 18 bits, 17 fractional bits) from the FIR1_COEFFICIENT registers:
+
+``y1[m] = sat24(rhe(sum_{k=0}^{L1-1} h1[k] x[2m - k], 17))``
+
+for ``m >= 0``, with ``x[i] = 0`` for ``i < 0`` and the sum 48-bit.
+
+2.7 Second FIR stage
+--------------------
+
+The second stage decimates by ``D2 = 2`` with ``L2 = FIR2_LENGTH`` coefficients
+``c[s]``, stored in stream order (oldest sample first) in the active bank:
+
+``y2[j] = sat24(rhe(sum_{s=0}^{L2-1} c[s] y1[2j - L2 + 1 + s], 17))``
+
+for ``j >= 0``, with ``y1[m] = 0`` for ``m < 0`` and the sum 48-bit. In the
+usual impulse-response order, ``h2[k] = c[L2 - 1 - k]``. FIR2 output ``j``
+depends on CIC outputs up to ``x[4j]``, the last of CIC block ``4j``.
+
+2.8 Coefficient generator
+-------------------------
+
+The generator builds the second stage's coefficients from PULSE_PERIOD
+(``P``, unsigned, in units of 1/256 of a FIR2 input sample) and PULSE_DUTY
+(``U``, the duty cycle in units of 1/256).
+
+1. The boxcar has ``n = P >> 8`` full taps of 256 and, if ``f = P mod 256`` is
+   not zero, a partial last tap of ``f``. Its length is ``Lb = n + (f > 0)``
+   and its sum is ``P``.
+2. The order ``K`` follows the duty cycle:
+
+   ===============  ===
+   U                K
+   ===============  ===
+   128 to 255       1
+   64 to 127        2
+   32 to 63         3
+   0 to 31          4
+   ===============  ===
+
+3. ``h`` is the K-fold convolution of the boxcar with itself (``h = b`` for
+   ``K = 1``). It has ``Lh = K (Lb - 1) + 1`` taps and sums to ``P^K``.
+4. Each tap is scaled to unity DC gain in 18 bits:
+   ``g[i] = round_half_even(h[i] x 2^17 / P^K)``, an exact rational rounding.
+   The largest tap is below ``2^17`` for every accepted ``P``.
+5. ``h2[k] = g[k]`` for ``k < Lh`` and ``0`` up to ``L2 - 1``, and the bank
+   receives them in stream order, ``c[s] = h2[L2 - 1 - s]``.
+
+The generator refuses a request with ``P < 512`` or ``Lh > L2``: it writes
+nothing, sets STATUS.GENERATOR_REFUSED and leaves no bank pending. ``L2`` is
+FIR2_LENGTH when the generator starts.
+
+A write to PULSE_PERIOD or PULSE_DUTY starts the generator, and a later write
+restarts it. It writes the idle bank and may use that bank as scratch. It
+finishes within 16,384 sample cycles of the last write, for every accepted
+input, and the bank is then pending (STATUS.BANK_PENDING).
+
+2.9 Points
+----------
+
+A point strobe (``strobe_in``, delayed inside the instance by STROBE_DELAY
+cycles) that is high in cycle ``c`` is stamped with the CIC block ``b`` of the
+sample captured in cycle ``c + 3 + STROBE_DELAY``, the same alignment as the
+trigger. The chip sets STROBE_DELAY to ``3 - k`` in instance ``k``, so all four
+ports stamp a strobe with the same block. The strobe names the first FIR2
+output whose inputs reach that block, ``j0 = ceil(b / 4)``.
+
+* With no bank pending, the point is FIR2 outputs ``j0 + SETTLE_OUTPUTS`` to
+  ``j0 + SETTLE_OUTPUTS + POINT_LENGTH``, that is ``POINT_LENGTH + 1``
+  outputs (the register holds the length minus one, so 1 to 65,536).
+* With a bank pending, the point starts at the first FIR2 pass at or after
+  ``j0``: ``j0' = G x ceil(j0 / G)``. That pass takes the pending bank, and the
+  point is outputs ``j0' + SETTLE_OUTPUTS`` onwards, as above.
+
+A point is in progress from its strobe until CIC block ``4 j_last`` (the last
+block that its last output ``j_last`` depends on) has been captured. A strobe
+stamped with a block up to ``4 j_last`` ends the point in progress without a
+result, adds one to ABORT_COUNT, and starts a new point. A later strobe starts
+a new point and leaves the earlier one to complete. With strobes at least
+``(SETTLE_OUTPUTS + POINT_LENGTH + 2) x 4R`` cycles apart, or
+``(SETTLE_OUTPUTS + POINT_LENGTH + G + 2) x 4R`` with a bank pending, every
+point completes.
+
+A pulse-parameter write cancels the pending bank in the cycle in which it
+lands, and with it any swap that a strobe has requested. A pass that starts in
+that cycle keeps the active bank, and the point still counts from that pass.
+The generator always writes the bank that is idle after that cycle.
+
+Neither a swap nor a point boundary stops the sample stream, the CIC or FIR1.
+
+2.10 Averager and ratio
+-----------------------
+
+Per receiver, the averager sums the point's FIR2 outputs as complex numbers,
+``A = sum (y2_0 + i y2_1)`` for the reference and ``B = sum (y2_2 + i y2_3)``
+for the test channel, each part in 56 bits (no overflow is possible). The
+ratio unit then forms the exact integers
+
+* ``D = Ar^2 + Ai^2``
+* ``Nr = Br Ar + Bi Ai``
+* ``Ni = Bi Ar - Br Ai``
+
+and returns ``real = fp32(Nr / D)`` and ``imag = fp32(Ni / D)``, each the
+exact quotient rounded to the nearest FP32 value with ties to even. Every
+nonzero quotient lies between ``2^-112`` and ``2^112``, so there are no
+subnormal or infinite results. A zero numerator gives +0.0 (0x00000000). If
+``D = 0`` (a reference sum of zero) both words are the quiet NaN 0x7FC00000.
+
+2.11 Results
+------------
+
+A result word holds ``real`` in bits 31 to 0 and ``imag`` in bits 63 to 32.
+Its tag holds INSTANCE_ID in bits 7 and 6 and, in bits 5 to 0, the number of
+own results that this instance delivered before it, modulo 64. The count
+restarts only at a sample-domain reset. Results wait in a 256-entry buffer. A
+result that finds the buffer full is dropped, counted in DROP_COUNT and flagged
+in STATUS.DROPPED.
+
+3 MAC lanes and schedule
+========================
+
+3.1 Lanes and groups
+--------------------
+
+The ``LANES`` lanes form ``G`` groups of four. The four lanes of a group serve
+the four channels with one shared 18-bit coefficient and one shared control
+word per cycle. A lane multiplies a 24-bit sample by an 18-bit coefficient in
+a two-stage pipeline and adds the 42-bit product into one of its five 48-bit
+accumulators in a single cycle: four FIR1 partial sums and one FIR2 sum. The
+first product of a sum loads the accumulator instead of adding.
+
+3.2 First stage on the lanes
+----------------------------
+
+Each CIC output is broadcast to every group. ``L1 / D1 = LANES`` FIR1 outputs
+per channel are in flight at any time. Group ``g`` holds the outputs with
+``m mod G = g``, four of them, in accumulator ``(m / G) mod 4``. For CIC
+output ``x[i]`` the group has four jobs, with taps
+``k = k0 + 2G t`` for ``t = 0..3`` and ``k0 = (2g - i) mod 2G``; the job with tap
+``k`` adds ``h1[k] x[i]`` to output ``m = (i + k) / 2``. Tap ``L1 - 1`` starts an
+output and tap 0 completes it. Every CIC output thus costs every group four
+slots.
+
+CIC outputs wait in a buffer of four entries per channel, which every group
+reads at its own position. A group takes its FIR1 jobs in order in every cycle
+in which it is not doing FIR2. The bound on a group's lag is checked by an
+assertion in the RTL and by the model's schedule.
+
+3.3 Second stage on the lanes
+-----------------------------
+
+Each receiver keeps the last 512 FIR1 outputs in a 512x64 SRAM ring, one word
+per FIR1 output (bits 63 to 48 zero, Q in 47 to 24, I in 23 to 0). A FIR2 pass
+computes ``G`` consecutive outputs ``j0`` to ``j0 + G - 1`` (``j0`` a multiple of
+``G``). It streams ``L2 + 2(G - 1)`` history words ``y1[2 j0 - L2 + 1 + t]``, one
+per receiver per stream step ``t``, and broadcasts them to every group. Group
+``g`` multiplies step ``t`` by ``c[t - 2g]`` when ``0 <= t - 2g < L2``, and does
+FIR1 work in the other steps. Words for ``m < 0`` read as zero.
+
+A pass for ``j0`` starts once the previous pass has streamed its last word and
+``y1[2 j0 + 2G - 2]``, its newest word, has been written. Stream steps follow
+one fixed pattern: the first and the last ``2(G - 1)`` steps take consecutive
+cycles, and the steps between take every other cycle. A pass therefore lasts
+``2 L2`` cycles, and the paused cycles between its stream steps carry the
+history writes and FIR1 work for every group. The pass period is ``4GR``
+cycles, so a configuration is accepted only with ``L2 <= 2GR`` (64 at
+``R = 8``).
+
+3.4 Slot budget
+---------------
+
+At ``R = 8``, ``L1 = 32`` and ``L2 = 64`` a block of 128 cycles holds one pass
+(four FIR2 outputs per channel). The stream runs 70 cycles and 58 cycles are
+paused, eight of which write history. Each group spends 64 slots on FIR2 and
+64 on FIR1 (58 paused cycles and the six stream steps outside its window), so
+every lane slot is used and the lanes do 16 tap-products per cycle.
+
+3.5 Output pacing
+-----------------
+
+A pass completes its ``G`` outputs within a few cycles. They wait in a buffer
+of ``G`` entries and are released to the averager one every ``4R`` cycles, the
+average FIR2 output rate, so points reach the ratio unit at least ``4R``
+cycles apart.
+
+4 Coefficient banks and swap
+============================
+
+The two banks, A and B, hold the second stage's coefficients in stream order.
+A bank is a pair of 256x64 SRAMs read at one address, the stream step ``t``.
+The low SRAM holds the fields of the western groups (``g < ceil(G/2)``) and the
+high SRAM those of the eastern groups. Field ``f`` of a word is bits
+``18f + 17`` to ``18f`` and holds ``c[t - 2g]`` for the ``f``-th group of that
+SRAM, so every field is read from the macro under its own group. Fields with
+``t - 2g`` outside ``0..L2-1`` are not read. This limits ``L2`` to
+``256 - 2(G - 1)`` (250 at ``LANES = 16``).
+
+STATUS.ACTIVE_BANK names the bank that passes read. The other is idle, and
+the generator writes it. When the generator finishes, that bank is pending. A
+strobe that finds a bank pending requests a swap at pass ``j0'``
+(section 2.9). When that pass starts, the pending bank becomes active and the
+pending flag clears. A pulse-parameter write clears the pending flag and the
+requested swap in the cycle in which it lands.
+
+After reset neither bank holds coefficients. Results of points before the
+first swap are undefined.
+
+5 Memories
+==========
+
+All macros sit behind wrappers (``sram_256x64``, ``sram_512x64``) that tie the
+BIST inputs inactive, the bit masks as the user asks, and A_DLY to 1. Each read
+is captured by a register placed at the macro's output pins.
+
+The seven macros are listed below.
+
+===================  ================================  ===============  ====================================
+Instance             Macro                             Use              Access
+===================  ================================  ===============  ====================================
+coefficient_a_low    RM_IHPSG13_1P_256x64_c2_bm_bist   bank A, west     read per stream step, or generator
+coefficient_a_high   RM_IHPSG13_1P_256x64_c2_bm_bist   bank A, east     as coefficient_a_low
+coefficient_b_low    RM_IHPSG13_1P_256x64_c2_bm_bist   bank B, west     as coefficient_a_low
+coefficient_b_high   RM_IHPSG13_1P_256x64_c2_bm_bist   bank B, east     as coefficient_a_low
+history_reference    RM_IHPSG13_1P_512x64_c2_bm_bist   FIR2 history a   read per stream step, or one write
+history_test         RM_IHPSG13_1P_512x64_c2_bm_bist   FIR2 history b   as history_reference
+result_fifo          RM_IHPSG13_1P_256x64_c2_bm_bist   256 results      one write per point, chain reads
+===================  ================================  ===============  ====================================
+
+The 512x64's clock-to-output is 6.45 ns at the slow corner (6.77 ns with the
+5% derate), which leaves 0.98 ns of the 7.75 ns budget for wire and setup, so
+its capture registers abut the DOUT pins and its clock is taken 0.3 to 0.4 ns
+early. The 256x64 takes 5.15 ns. The macros' inputs need up to 1.03 ns of
+hold at the slow corner (A_DIN) and 0.89 ns (A_ADDR), more than the early clock
+covers, so about 0.3 ns of delay cells is budgeted on each written input.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
+============  =====  =====  ===========================================
+Clock         func   shift  Domain
+============  =====  =====  ===========================================
+sample_clk    8 ns   40 ns  everything but the register port interface
+config_clk    40 ns  40 ns  register port interface and its handshake
+============  =====  =====  ===========================================
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
+with scan_en on the test enable. They gate the combs, each lane's
+accumulators, the averager, the ratio unit, the generator and the register
+file. Every synchronizer is behind the ``synchronizer`` wrapper.
+
+6.2 Resets
+----------
+
+The sample-domain reset is synchronized on both edges. sample_rst_n passes
+through a two-flop synchronizer on sample_clk, and its output clears every
+sample-domain register, so that every register of the domain, the pin
+registers included, enters and leaves reset on the same clock edge. Nothing
+that feeds the chain, trigger or strobe pins can change between edges.
+sample_clk must run while sample_rst_n is low.
+
+The config-domain reset is asserted asynchronously and released through a
+two-flop synchronizer on config_clk.
+
+In test mode (test_mode = 1) both synchronizers are bypassed and the reset
+pins act directly.
+
+==============  ===================  ==============================================
+Reset           Minimum low time     Clears
+==============  ===================  ==============================================
+sample_rst_n    8 sample_clk cycles  every sample-domain register, the registers,
+                                     the acknowledge level, points and results
+config_rst_n    4 config_clk cycles  the request level, config_ack, config_rdata
+==============  ===================  ==============================================
+
+The held address, write data, write flag and read data of the register port
+have no reset, and only the request and acknowledge levels are cleared, so an
+access caught by a reset of either domain is performed whole or not at all.
+The interface specification gives the outcome for each cycle of the
+handshake. The chain, trigger and strobe outputs are low while the sample
+domain is in reset, and chain_in_ready is low.
+
+6.3 Modes
+---------
+
+======  =======  =========  =====================================
+Mode    scan_en  test_mode  Clocks
+======  =======  =========  =====================================
+func    0        0          sample_clk 8 ns, config_clk 40 ns
+shift   1        1          both 40 ns
+======  =======  =========  =====================================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in both modes.
+
+7 Floorplan
+===========
+
+The outline is a 4:1 strip whose long edges face the neighbouring instances.
+Utilization is cell and macro area over core area. The first synthesis sets
+the outline, which is fixed at RTL freeze. Data flow west to east along the
+strip, in three zones.
+
+=========  ===========  ============================================================
+Zone       x (mm)       Contents
+=========  ===========  ============================================================
+front end  0 to 1.0     ADC capture, gate, NCO, mixers, CIC
+lanes      1.0 to 3.3   four groups from west to east, sequencer, FIR1 coefficients
+back end   3.3 to 4.15  averager, ratio unit, result path, chain, registers, port
+=========  ===========  ============================================================
+
+The SRAMs lie in two rows along the long edges, pin edge facing the core, so
+their Metal1 to Metal4 wall runs along the strip. The south row (mirrored
+about x) holds coefficient_a_low, coefficient_b_low, coefficient_a_high and
+coefficient_b_high from x = 0.60 to 3.86 mm, so that the low words sit under
+groups 0 and 1 and the high words under groups 2 and 3. The north row holds
+history_reference and history_test over the middle of the lanes (x = 1.30 to
+2.91 mm) and result_fifo from x = 2.95 to 3.73 mm. Channels between macros are
+40 um wide and carry soft blockages.
+
+South and north pin pairs sit where neither row has a macro. The trigger pair
+is at x of about 0.3 mm near the gate. The strobe and chain pairs are at
+x = 3.90 to 4.10 mm. Each south pin has its north partner at the same x.
+ADC pins and sample_clk are on the west edge, the register port, config_clk,
+test and scan pins on the east edge.
+
+The power grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps that are also the block's supply pins, on which the chip's
+TopMetal2 grid lands. Each SRAM gets Metal5 stripes over its Metal4 supply
+pins. Nothing is drawn on TopMetal2. Signals route on Metal1 to Metal5.
+
+8 Scan
+======
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). There are 16 chains. Chains
+0 to 14 hold the sample_clk flops, balanced and stitched by placement, and
+chain 15 holds the config_clk flops, so no chain crosses a clock. No chain
+ends on the first stage of a synchronizer. The scan ports are declared in the
+RTL, with scan_out driven low there.
+
+9 Budgets
+=========
+
+The main timing budgets at the slow corner with the 5% derate are these.
+
+=====================================  ==========================================
+Path                                   Budget
+=====================================  ==========================================
+512x64 DOUT to capture register        6.77 ns of 7.75
+256x64 DOUT to capture register        5.41 ns of 7.75
+coefficient capture register to group  one cycle, 0.8 mm at most
+SRAM input hold at slow corner         1.03 ns, early clock and delay cells
+CIC integrator, 84-bit add             one cycle
+lane multiply                          two stages, then a one-cycle accumulate
+ratio divider step                     one cycle
+broadcast buses over 2.3 mm            two cycles
+chain crossing, 1.04 mm                one cycle
+=====================================  ==========================================
+
+10 Units
+========
+
+10.1 Hierarchy
+--------------
+
+The top ``kinross`` holds the reset synchronizers and the units below. Every
+unit but ``register_port`` is on sample_clk (``clock``) and its synchronized
+reset (``reset_n``, active low). ``scan_enable`` is the scan_en pin, which
+drives the clock gates' test enables. Buses of channels are packed as
+``{channel 3, channel 2, channel 1, channel 0}``, 24 bits each.
+
+================  ===========================================================
+Unit              Contents
+================  ===========================================================
+front_end         input_capture, nco, mixer (two), cic_decimator (four)
+filter_engine     lane_sequencer, lane groups of mac_lane, fir_rounding, the
+                  CIC output buffer, the coefficient and history SRAMs
+bank_control      active and pending bank, swap at a pass start
+coefficient_      the K-fold boxcar convolution, scaling and bank writes
+generator
+back_end          output_pacer, point_averager, ratio_unit, result_buffer
+                  (result_fifo SRAM), result_chain
+register_port     config_clk side of the port and its synchronizer
+register_file     sample_clk side of the port, registers, status, counters
+================  ===========================================================
+
+Wrappers: ``synchronizer`` (two flops, parameter WIDTH, asynchronous clear),
+``clock_gate`` (``sg13g2_slgcp_1``: ``clock``, ``enable``, ``test_enable``,
+``gated_clock``), ``sram_256x64`` and ``sram_512x64`` (``clock``,
+``enable``, ``write``, ``address``, ``write_data``, ``write_mask``,
+``read_data``; read data follows the clock edge that takes the address).
+
+10.2 Connections
+----------------
+
+The signals between units are listed below. A pulse is high for one cycle.
+
+==================  ==========  =============================  ==============================================
+Signal              Width       From, to                       Meaning
+==================  ==========  =============================  ==============================================
+running             1           front_end to all               restarted since arming; low clears state
+restart             1           front_end to all               pulse in the cycle of sample 0 at the gate
+cic_valid           1           front_end, filter_engine       pulse per CIC output
+cic_data            96          front_end, filter_engine       x[i] of four channels, with cic_valid
+point_strobe        1           front_end, back_end            stamped strobe, aligned with its sample
+strobe_block        18          front_end, back_end            its CIC block b mod 2^18
+pass_start          1           filter_engine, bank_control    pulse, at least one cycle before the pass's
+                                                               first read; active_bank is taken in the next
+                                                               cycle for the whole pass
+active_bank         1           bank_control, filter_engine    0 = A, 1 = B
+fir2_valid          1           filter_engine, back_end        pulse per FIR2 output, in order of j
+fir2_data           96          filter_engine, back_end        y2[j] of four channels
+generator_*         see below   coefficient_generator,         idle bank access, one port per SRAM (low and
+                                filter_engine                  high): enable, write, address 8, data 64,
+                                                               mask 64; read data 64, three cycles after
+                                                               the enable
+generator_done      1           coefficient_generator,         pulse: the idle bank is complete
+                                bank_control
+swap_request        1           back_end, bank_control         pulse: swap at pass swap_pass
+swap_pass           14          back_end, bank_control         pass number j0' / G mod 2^14, counted from
+                                                               the restart
+bank_pending        1           bank_control, back_end         a bank is pending
+pulse_write         1           register_file                  pulse in the cycle after a write to
+                                                               PULSE_PERIOD or PULSE_DUTY, new value in place
+configuration       various     register_file to units         register fields, named as the registers
+status events       1 each      units to register_file         abort_event, drop_event; levels running,
+                                                               generator_busy, generator_refused,
+                                                               bank_pending, active_bank, point_active,
+                                                               result_count (9)
+request             1           register_port, register_file   request level (config_clk flop)
+held_write,         1, 12, 32   register_port, register_file   held access, qualified by request
+held_address,
+held_wdata
+acknowledge         1           register_file, register_port   acknowledge level (sample_clk flop)
+read_data           32          register_file, register_port   held read data, qualified by acknowledge
+==================  ==========  =============================  ==============================================

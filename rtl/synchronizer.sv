@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// synchronizer.sv
+// Two-flop synchronizer with asynchronous clear
+// ----------------------------------------------------------------------------
+
+module synchronizer #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clock,
+    input  logic             reset_n,
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] data_out
+);
+
+    logic [WIDTH-1:0] first_stage;
+    logic [WIDTH-1:0] second_stage;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            first_stage <= '0;
+            second_stage <= '0;
+        end else begin
+            first_stage <= data_in;
+            second_stage <= first_stage;
+        end
+    end
+
+    assign data_out = second_stage;
+
+endmodule

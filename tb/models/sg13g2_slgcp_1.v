@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// sg13g2_slgcp_1.v
+// Simulation model of the kit's clock gate cell
+// ----------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+    output GCLK,
+    input  GATE,
+    input  CLK,
+    input  SCE
+);
+
+    reg enable_latched;
+
+    // transparent while the clock is low
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
