@@ -337,7 +337,8 @@ SRAM, so every field is read from the macro under its own group. Fields with
 STATUS.ACTIVE_BANK names the bank that passes read. The other is idle, and
 the generator writes it. When the generator finishes, that bank is pending. A
 strobe that finds a bank pending requests a swap at pass ``j0'``
-(section 2.9). When that pass starts, the pending bank becomes active and the
+(section 2.9). A strobe that finds a swap already requested leaves that
+request as it is, since the earlier point counts on it. When that pass starts, the pending bank becomes active and the
 pending flag clears. A pulse-parameter write clears the pending flag and the
 requested swap in the cycle in which it lands.
 
