@@ -1,0 +1,76 @@
+// ----------------------------------------------------------------------------
+// output_pacer.sv
+// Releases FIR2 outputs one every 4R cycles
+// ----------------------------------------------------------------------------
+
+module output_pacer #(
+    parameter int G = 4
+) (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        clear,
+    input  logic [12:0] cic_ratio,
+    input  logic        input_valid,
+    input  logic [95:0] input_data,
+    output logic        release_valid,
+    output logic [95:0] release_data
+);
+
+    localparam int INDEX_BITS = (G > 1) ? $clog2(G) : 1;
+    localparam int COUNT_BITS = $clog2(G + 1);
+
+    logic [95:0]           entries [G];
+    logic [INDEX_BITS-1:0] write_index;
+    logic [INDEX_BITS-1:0] read_index;
+    logic [COUNT_BITS-1:0] count;
+    logic [14:0]           spacing;
+
+    // Release
+    assign release_valid = (count != 0) && (spacing == 0);
+    assign release_data = entries[read_index];
+
+    // Buffer entries
+    always_ff @(posedge clock) begin
+        if (input_valid) begin
+            entries[write_index] <= input_data;
+        end
+    end
+
+    // Pointers and occupancy
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            write_index <= '0;
+            read_index <= '0;
+            count <= '0;
+        end else if (clear) begin
+            write_index <= '0;
+            read_index <= '0;
+            count <= '0;
+        end else begin
+            if (input_valid) begin
+                write_index <= (write_index == INDEX_BITS'(G - 1)) ? '0 : write_index + 1'b1;
+            end
+            if (release_valid) begin
+                read_index <= (read_index == INDEX_BITS'(G - 1)) ? '0 : read_index + 1'b1;
+            end
+            count <= count + COUNT_BITS'(input_valid) - COUNT_BITS'(release_valid);
+        end
+    end
+
+    // Spacing timer
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            spacing <= '0;
+        end else if (clear) begin
+            spacing <= '0;
+        end else if (release_valid) begin
+            spacing <= {cic_ratio, 2'b00} - 15'd1;
+        end else if (spacing != 0) begin
+            spacing <= spacing - 15'd1;
+        end
+    end
+
+    // A burst of G outputs per pass must always fit
+    assert property (@(posedge clock) !(input_valid && !clear && count == COUNT_BITS'(G) && !release_valid));
+
+endmodule
