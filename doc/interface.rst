@@ -125,9 +125,13 @@ seen by the config side                                 before it; config_ack ri
 sample_rst_n after config_ack rose                      nothing is repeated
 =====================================================  ==================================================
 
-A read that completes after a sample-domain reset returns the register's
-value after the reset. The master must keep config_req high through a
-sample-domain reset; it then sees config_ack rise exactly once for the access.
+A read caught by a sample-domain reset returns the register's value from
+before the reset if the config side had already taken the acknowledge, and
+its value after the reset otherwise. A write caught the same way leaves the
+written value in place, because the sample side performs it again after the
+reset whenever the request is still high then. The master must keep
+config_req high through a sample-domain reset. It then sees config_ack rise
+exactly once for the access.
 After config_rst_n, the master starts again with config_req low.
 
 3.3 Registers
