@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Synthesis and layout tool invocations
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,LOG)
+synthesize = gatesyn --run-record $(basename $(1)).json tools/synth.tcl > $(1) 2>&1
+
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
