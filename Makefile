@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the receiver macro
+# ----------------------------------------------------------------------------
+
+include flow/Makefile.flow
+
+PYTHON         ?= python3
+SIGNOFF_CONFIG  = signoff/kinross.toml
+SIGNOFF_DIR     = build/signoff
+
+.PHONY: test model-test unit-test column four-state bench-signoff early signoff clean
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+test: model-test unit-test column four-state bench-signoff place early
+
+model-test:
+	$(PYTHON) tests/model/test_model.py
+
+unit-test:
+	sh tests/unit/front_end_run.sh
+	sh tests/unit/control_run.sh 7
+	bash tests/unit/back_end_run.sh
+	sh tests/unit/filter_engine_run.sh
+
+column:
+	bash tests/column/run.sh
+
+four-state:
+	bash tests/four_state/run.sh
+	bash tests/four_state/run.sh --expect-fail
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/kinross build/signoff build/unit build/column build/four_state build/bench

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# kinross.toml
+# Sign-off configuration of the receiver macro
+# ----------------------------------------------------------------------------
+
+include = "signoff/kinross.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Files
+# ============================================================================
+
+[files]
+synth = "build/kinross/1_synth.v"
+def   = "build/kinross/6_final.def"
+gds   = "build/kinross/6_final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kinross.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kinross.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
