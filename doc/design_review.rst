@@ -180,3 +180,12 @@ The cases below came from a second reading of the plan.
      - The config side holds config_ack until config_req falls and issues no
        new request until then.
      - bench run ``test=reset_handshake``
+   * - 18
+     - Horizontal Metal5 straps over the core, joined to the Metal1 rails that
+       run under them, fill Metal2 to Metal4 with via stacks along each strap
+       and leave the global router no vertical track across the strip there.
+     - serious
+     - The rails climb straight to the TopMetal1 straps. Metal5 carries
+       supply over the SRAMs only.
+     - run 01 (global routing without overflow); IR drop on the routed
+       layout (open)

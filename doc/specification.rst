@@ -467,10 +467,14 @@ x = 3.90 to 4.10 mm. Each south pin has its north partner at the same x.
 ADC pins and sample_clk are on the west edge, the register port, config_clk,
 test and scan pins on the east edge.
 
-The power grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps that are also the block's supply pins, on which the chip's
-TopMetal2 grid lands. Each SRAM gets Metal5 stripes over its Metal4 supply
-pins. Nothing is drawn on TopMetal2. Signals route on Metal1 to Metal5.
+The power grid has Metal1 rails and vertical TopMetal1 straps, 4 um wide
+at a 60 um pitch, that are also the block's supply pins, on which the chip's
+TopMetal2 grid lands. The rails climb to the straps by via stacks. Each SRAM
+gets Metal5 stripes over its Metal4 supply pins, which the TopMetal1 straps
+pick up. Metal5 straps across the core were left out, because the via stacks
+that join them to the rails along their whole length close Metal2 to Metal4
+beside every strap (run 01). Nothing is drawn on TopMetal2. Signals route on
+Metal2 to Metal5.
 
 8 Scan
 ======
