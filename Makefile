@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 include flow/Makefile.flow
+include flow/Makefile.checks
 
 PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
@@ -15,7 +16,7 @@ SIGNOFF_DIR     = build/signoff
 # Tests
 # ============================================================================
 
-test: model-test unit-test column four-state bench-signoff place early
+test: model-test unit-test column four-state bench-signoff place check-floorplan early eqcheck
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
