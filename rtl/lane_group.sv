@@ -81,10 +81,23 @@ module lane_group #(
         control_bank <= issue_bank;
     end
 
+    // FIR1 coefficient table
+    // Tap codes past L1 - 1 never occur; they read zero so that the table
+    // has no undefined entry.
+    logic [17:0] fir1_coefficient_table [64];
+
+    for (genvar tap = 0; tap < 64; tap++) begin : table_entry
+        if (tap < 2 * LANES) begin : used
+            assign fir1_coefficient_table[tap] = fir1_coefficients[18*tap +: 18];
+        end else begin : unused
+            assign fir1_coefficient_table[tap] = '0;
+        end
+    end
+
     // Coefficient operand
     always_ff @(posedge clock) begin
         if (!control_fir2) begin
-            coefficient <= fir1_coefficients[18*control_tap +: 18];
+            coefficient <= fir1_coefficient_table[control_tap];
         end else if (control_bank) begin
             coefficient <= bank_b_coefficient;
         end else begin
