@@ -46,3 +46,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["port.request", "registers.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["port.held_address", "port.held_wdata", "port.held_write"]
+reason = "held access, stable while the request level is high and read only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["registers.read_data"]
+reason = "held read data, stable while the acknowledge level is high and taken only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sample_rst_n", "config_rst_n"]
+modes  = ["func"]
+reason = "reset pins, each released through its own two-flop synchronizer"
