@@ -70,7 +70,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=chain +seed=1",
+      "+test=chain_reset +seed=2 +config_ns=40.37",
+      "+test=resets +seed=3 +config_ns=39.71 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=traffic_resets +seed=4",
+      "+test=strobes",
+      "+test=swap",
+      "+test=drops",
+      "+test=ratio4096",
+      "+test=long_point"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1358 @@
+// ----------------------------------------------------------------------------
+// kinross_tb.sv
+// Self-checking top-level testbench of the receiver
+// ----------------------------------------------------------------------------
+
+module kinross_tb;
+
+    import kinross_bench_pkg::*;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    function automatic real real_plusarg(string format, real default_value);
+        real value = default_value;
+        void'($value$plusargs(format, value));
+        return value;
+    endfunction
+
+    real     sample_period = real_plusarg("period_ns=%f", 8.0);
+    real     config_period = real_plusarg("config_ns=%f", 40.0);
+    real     config_offset = real_plusarg("config_offset_ns=%f", 7.1);
+    realtime sample_rise_time = 0.0;
+    realtime config_rise_time = 0.0;
+    realtime config_hold_until = 0.0;
+    longint  cycle = 0;
+
+    logic sample_clk = 1'b0;
+    logic config_clk = 1'b0;
+
+    initial begin : sample_clock
+        forever begin
+            #(sample_period / 2);
+            cycle++;
+            sample_rise_time = $realtime;
+            sample_clk = 1'b1;
+            #(sample_period / 2);
+            sample_clk = 1'b0;
+        end
+    end
+
+    // The low phase can be stretched to place a config_clk edge exactly
+    initial begin : config_clock
+        #(config_offset);
+        forever begin
+            config_rise_time = $realtime;
+            config_clk = 1'b1;
+            #(config_period / 2);
+            config_clk = 1'b0;
+            #(config_period / 2);
+            if (config_hold_until > $realtime)
+                #(config_hold_until - $realtime);
+        end
+    end
+
+    function automatic realtime edge_time(longint edge_index);
+        return sample_rise_time + (edge_index - cycle) * sample_period;
+    endfunction
+
+    // ========================================================================
+    // Design
+    // ========================================================================
+
+    logic        sample_rst_n = 1'b1;
+    logic        config_rst_n = 1'b1;
+    logic [15:0] adc_reference_data = '0;
+    logic [15:0] adc_test_data = '0;
+    logic        trigger_in = 1'b0;
+    logic        strobe_in = 1'b0;
+    logic        trigger_out;
+    logic        strobe_out;
+    logic [63:0] chain_in_data;
+    logic [7:0]  chain_in_tag;
+    logic        chain_in_valid;
+    logic        chain_in_ready;
+    logic [63:0] chain_out_data;
+    logic [7:0]  chain_out_tag;
+    logic        chain_out_valid;
+    logic        chain_out_ready;
+    logic        config_req;
+    logic        config_write;
+    logic [11:0] config_addr;
+    logic [31:0] config_wdata;
+    logic        config_ack;
+    logic [31:0] config_rdata;
+    logic [15:0] scan_out;
+
+    kinross dut (
+        .sample_clk         (sample_clk),
+        .sample_rst_n       (sample_rst_n),
+        .adc_reference_data (adc_reference_data),
+        .adc_test_data      (adc_test_data),
+        .trigger_in         (trigger_in),
+        .strobe_in          (strobe_in),
+        .trigger_out        (trigger_out),
+        .strobe_out         (strobe_out),
+        .chain_in_data      (chain_in_data),
+        .chain_in_tag       (chain_in_tag),
+        .chain_in_valid     (chain_in_valid),
+        .chain_in_ready     (chain_in_ready),
+        .chain_out_data     (chain_out_data),
+        .chain_out_tag      (chain_out_tag),
+        .chain_out_valid    (chain_out_valid),
+        .chain_out_ready    (chain_out_ready),
+        .config_clk         (config_clk),
+        .config_rst_n       (config_rst_n),
+        .config_req         (config_req),
+        .config_write       (config_write),
+        .config_addr        (config_addr),
+        .config_wdata       (config_wdata),
+        .config_ack         (config_ack),
+        .config_rdata       (config_rdata),
+        .test_mode          (1'b0),
+        .scan_en            (1'b0),
+        .scan_in            (16'h0000),
+        .scan_out           (scan_out)
+    );
+
+    register_master master (
+        .config_clk   (config_clk),
+        .config_rst_n (config_rst_n),
+        .config_ack   (config_ack),
+        .config_rdata (config_rdata),
+        .sample_cycle (cycle),
+        .config_req   (config_req),
+        .config_write (config_write),
+        .config_addr  (config_addr),
+        .config_wdata (config_wdata)
+    );
+
+    chain_checker chain (
+        .sample_clk      (sample_clk),
+        .sample_rst_n    (sample_rst_n),
+        .sample_cycle    (cycle),
+        .chain_out_data  (chain_out_data),
+        .chain_out_tag   (chain_out_tag),
+        .chain_out_valid (chain_out_valid),
+        .chain_out_ready (chain_out_ready),
+        .chain_in_data   (chain_in_data),
+        .chain_in_tag    (chain_in_tag),
+        .chain_in_valid  (chain_in_valid),
+        .chain_in_ready  (chain_in_ready)
+    );
+
+    pin_checker pins (
+        .sample_clk       (sample_clk),
+        .sample_rst_n     (sample_rst_n),
+        .sample_cycle     (cycle),
+        .sample_rise_time (sample_rise_time),
+        .trigger_in       (trigger_in),
+        .strobe_in        (strobe_in),
+        .trigger_out      (trigger_out),
+        .strobe_out       (strobe_out),
+        .chain_out_data   (chain_out_data),
+        .chain_out_tag    (chain_out_tag),
+        .chain_out_valid  (chain_out_valid),
+        .chain_in_ready   (chain_in_ready)
+    );
+
+    // ========================================================================
+    // Sample-domain stimulus
+    // ========================================================================
+
+    string       test_name = "";
+    logic [31:0] random_state = 32'h6D2B_79F5;
+
+    bit          segment_running = 1'b0;
+    longint      origin = 0;
+    int          adc_mode = ADC_XORSHIFT;
+    logic [31:0] adc_value = '0;
+    logic [31:0] adc_state = '0;
+    longint      trigger_cycles [$];
+    longint      strobe_cycles [$];
+    int          trigger_next = 0;
+    int          strobe_next = 0;
+    bit          pin_noise = 1'b0;
+    bit          strobe_storm = 1'b0;
+    int          triggers_requested = 0;
+    int          strobes_requested = 0;
+
+    function automatic int unsigned random_below(int unsigned limit);
+        random_state = xorshift32(random_state);
+        return random_state % limit;
+    endfunction
+
+    function automatic real random_fraction(real low, real high);
+        return low + (high - low) * real'(random_below(1000)) / 1000.0;
+    endfunction
+
+    // Inputs for the next edge, set shortly after this one
+    always @(posedge sample_clk) begin
+        longint next;
+        longint relative;
+        logic   trigger;
+        logic   strobe;
+        #(sample_period / 8);
+        next = cycle + 1;
+        relative = next - origin;
+        trigger = 1'b0;
+        strobe = 1'b0;
+        random_state = xorshift32(random_state);
+
+        if (segment_running && relative >= 0) begin
+            if (relative == 0)
+                adc_state = adc_value;
+            case (adc_mode)
+                ADC_XORSHIFT: begin
+                    adc_state = xorshift32(adc_state);
+                    adc_reference_data = adc_state[15:0];
+                    adc_test_data      = adc_state[31:16];
+                end
+                ADC_CYCLE_CODE: begin
+                    adc_reference_data = adc_value[15:0];
+                    adc_test_data      = {2'b00, relative[7:0], 6'b000000};
+                end
+                ADC_ZERO_REFERENCE: begin
+                    adc_state = xorshift32(adc_state);
+                    adc_reference_data = '0;
+                    adc_test_data      = adc_state[31:16];
+                end
+                default:
+                    bench_fail($sformatf("unknown ADC mode %0d", adc_mode));
+            endcase
+            while (trigger_next < trigger_cycles.size() && trigger_cycles[trigger_next] <= relative) begin
+                trigger |= trigger_cycles[trigger_next] == relative;
+                trigger_next++;
+            end
+            while (strobe_next < strobe_cycles.size() && strobe_cycles[strobe_next] <= relative) begin
+                strobe |= strobe_cycles[strobe_next] == relative;
+                strobe_next++;
+            end
+        end else begin
+            adc_reference_data = random_state[15:0];
+            adc_test_data      = random_state[31:16];
+        end
+
+        if (pin_noise) begin
+            trigger |= random_state[3:0] == 4'h0;
+            strobe  |= random_state[7:4] == 4'h0;
+        end
+        if (triggers_requested > 0) begin
+            trigger = 1'b1;
+            triggers_requested--;
+        end
+        if (strobes_requested > 0) begin
+            strobe = 1'b1;
+            strobes_requested--;
+        end
+        trigger_in = trigger;
+        strobe_in  = strobe | strobe_storm;
+    end
+
+    task automatic wait_cycles(longint count);
+        repeat (count) @(posedge sample_clk);
+    endtask
+
+    task automatic wait_until_relative(longint relative);
+        while (cycle - origin < relative)
+            @(posedge sample_clk);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Minimum low times from the specification
+    localparam int SAMPLE_RESET_CYCLES = 8;
+    localparam int CONFIG_RESET_CYCLES = 4;
+
+    task automatic pulse_sample_reset(real low_ns);
+        sample_rst_n = 1'b0;
+        #(low_ns);
+        sample_rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_config_reset(real low_ns);
+        config_rst_n = 1'b0;
+        #(low_ns);
+        config_rst_n = 1'b1;
+    endtask
+
+    // Both resets are asserted together after a few edges of either clock,
+    // so that every reset synchronizer output falls, and for exactly their
+    // minimum lengths when the run starts from a random state.
+    task automatic power_on_reset(bit minimum);
+        real sample_low = minimum ? SAMPLE_RESET_CYCLES * sample_period : 20 * sample_period;
+        real config_low = minimum ? CONFIG_RESET_CYCLES * config_period : 6 * config_period;
+        // The design's own assertions judge states after reset only, and a
+        // random start state holds before it.
+        $assertoff;
+        #(config_offset + 3.5 * config_period);
+        sample_rst_n = 1'b0;
+        config_rst_n = 1'b0;
+        fork
+            begin
+                #(sample_low);
+                sample_rst_n = 1'b1;
+            end
+            begin
+                #(config_low);
+                config_rst_n = 1'b1;
+            end
+        join
+        wait_cycles(6);
+        $asserton;
+        chain.clear();
+        pins.enabled = 1'b1;
+        chain.enabled = 1'b1;
+        master.enabled = 1'b1;
+        wait_cycles(4);
+    endtask
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+
+    logic [31:0] written [logic [11:0]];
+
+    task automatic write_register(logic [11:0] address, logic [31:0] data);
+        master.write(address, data);
+        written[address] = data;
+    endtask
+
+    task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+        logic [31:0] value;
+        master.read(address, value);
+        if (value !== expected)
+            bench_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (cycle %0d)",
+                                 what, address, value, expected, cycle));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        master.read(STATUS, status);
+    endtask
+
+    task automatic expect_status_bit(int bit_index, logic expected, string what);
+        logic [31:0] status;
+        read_status(status);
+        if (status[bit_index] !== expected)
+            bench_fail($sformatf("%s: STATUS bit %0d is %b, expected %b (STATUS 0x%08h, cycle %0d)",
+                                 what, bit_index, status[bit_index], expected, status, cycle));
+    endtask
+
+    // Polls STATUS until the bit reads as expected
+    task automatic wait_status_bit(int bit_index, logic expected, longint timeout_cycles,
+                                   string what);
+        logic [31:0] status;
+        longint start = cycle;
+        forever begin
+            read_status(status);
+            if (status[bit_index] === expected)
+                return;
+            if (cycle - start > timeout_cycles)
+                bench_fail($sformatf("%s: STATUS bit %0d not %b within %0d cycles (STATUS 0x%08h)",
+                                     what, bit_index, expected, timeout_cycles, status));
+        end
+    endtask
+
+    // Sample cycles from the last pulse-parameter write to a pending bank,
+    // both as seen at config_ack. The bound is the specification's 16,384
+    // cycles plus one read.
+    localparam longint REGENERATION_LIMIT = 16384;
+
+    task automatic wait_bank_pending(longint write_ack_cycle, output longint regeneration);
+        logic [31:0] status;
+        forever begin
+            read_status(status);
+            if (status[GENERATOR_REFUSED] === 1'b1)
+                bench_fail($sformatf("%s: generator refused its request (STATUS 0x%08h)",
+                                     segment_name, status));
+            if (status[BANK_PENDING] === 1'b1)
+                break;
+            if (master.ack_cycle - write_ack_cycle > REGENERATION_LIMIT + 64)
+                bench_fail($sformatf("%s: no bank pending %0d cycles after the pulse-parameter write",
+                                     segment_name, master.ack_cycle - write_ack_cycle));
+        end
+        regeneration = master.ack_cycle - write_ack_cycle;
+    endtask
+
+    // A read performed at least 16,384 cycles after the write must see the bank
+    task automatic expect_pending_in_time(longint write_ack_cycle, string what);
+        while (cycle < write_ack_cycle + REGENERATION_LIMIT)
+            @(posedge sample_clk);
+        expect_status_bit(BANK_PENDING, 1'b1, what);
+    endtask
+
+    // ========================================================================
+    // Cases
+    // ========================================================================
+
+    record_t  records [CASE_CAPACITY];
+    string    segment_name = "";
+    record_t  script [$];
+    record_t  pulses [$];
+    record_t  resets [$];
+    longint   marks [int];
+    longint   point_cycles [$];
+    int       first_candidate [$];
+    int       candidate_count [$];
+    result_t  candidates [$];
+    longint   end_cycle = 0;
+    longint   quiet_cycles = 0;
+    longint   result_cycles [$];
+    longint   regeneration_cycles = -1;
+    int       outputs_per_point = 1;
+
+    task automatic load_case(string name);
+        string path = {"tests/cases/", name, ".memh"};
+        int    handle;
+        bit    ended = 1'b0;
+
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            bench_fail({"cannot read ", path});
+        $fclose(handle);
+        foreach (records[index])
+            records[index] = '0;
+        $readmemh(path, records);
+
+        segment_name = name;
+        script.delete();
+        pulses.delete();
+        resets.delete();
+        marks.delete();
+        trigger_cycles.delete();
+        strobe_cycles.delete();
+        point_cycles.delete();
+        first_candidate.delete();
+        candidate_count.delete();
+        candidates.delete();
+        foreach (records[index]) begin
+            record_t    record;
+            logic [7:0] kind;
+            record = records[index];
+            kind = record[95:88];
+            if (ended || kind == 8'h00)
+                break;
+            case (kind)
+                RECORD_WRITE, RECORD_PENDING, RECORD_ARM:
+                    script.push_back(record);
+                RECORD_ADC: begin
+                    adc_mode  = int'(record[87:80]);
+                    adc_value = record[31:0];
+                end
+                RECORD_TRIGGER: trigger_cycles.push_back(longint'(record[63:0]));
+                RECORD_STROBE:  strobe_cycles.push_back(longint'(record[63:0]));
+                RECORD_POINT: begin
+                    point_cycles.push_back(longint'(record[63:0]));
+                    first_candidate.push_back(candidates.size());
+                    candidate_count.push_back(0);
+                end
+                RECORD_RESULT: begin
+                    candidates.push_back('{record[87:80], record[63:0]});
+                    candidate_count[candidate_count.size() - 1]++;
+                end
+                RECORD_PULSE: pulses.push_back(record);
+                RECORD_RESET: resets.push_back(record);
+                RECORD_MARK:  marks[int'(record[79:64])] = longint'(record[63:0]);
+                RECORD_END: begin
+                    end_cycle    = longint'(record[31:0]);
+                    quiet_cycles = longint'(record[63:32]);
+                    ended = 1'b1;
+                end
+                default:
+                    bench_fail($sformatf("%s: unknown record 0x%024h", path, record));
+            endcase
+        end
+        if (!ended)
+            bench_fail({path, " has no end record"});
+    endtask
+
+    // Runs the configuration script, which ends by arming
+    task automatic configure_segment();
+        longint pulse_ack = -1;
+        foreach (script[index]) begin
+            logic [7:0]  kind;
+            logic [11:0] address;
+            logic [31:0] data;
+            kind    = script[index][95:88];
+            address = script[index][75:64];
+            data    = script[index][31:0];
+            case (kind)
+                RECORD_WRITE: begin
+                    write_register(address, data);
+                    if (address == PULSE_PERIOD || address == PULSE_DUTY)
+                        pulse_ack = master.ack_cycle;
+                end
+                RECORD_PENDING:
+                    wait_bank_pending(pulse_ack, regeneration_cycles);
+                default: begin
+                    write_register(CONTROL, data);
+                    expect_status_bit(ARMED, 1'b1, {segment_name, ": arming"});
+                end
+            endcase
+        end
+        outputs_per_point = int'(written[POINT_LENGTH][15:0]) + 1;
+        chain.own_id = written[INSTANCE_ID][1:0];
+    endtask
+
+    task automatic start_segment();
+        trigger_next = 0;
+        strobe_next = 0;
+        result_cycles.delete();
+        origin = cycle + 8;
+        segment_running = 1'b1;
+    endtask
+
+    task automatic finish_segment();
+        write_register(CONTROL, 0);
+        segment_running = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Result scoreboard
+    // ------------------------------------------------------------------------
+
+    task automatic next_own_result(longint deadline_relative, int point, output chain_word_t word);
+        while (chain.own_results.size() == 0) begin
+            if (cycle - origin > deadline_relative)
+                bench_fail($sformatf("%s: point %0d: no result by cycle %0d", segment_name,
+                                     point, deadline_relative));
+            @(posedge sample_clk);
+        end
+        word = chain.own_results.pop_front();
+        result_cycles.push_back(word.cycle);
+    endtask
+
+    task automatic compare_result(int point, int candidate, chain_word_t word);
+        result_t expected;
+        if (point >= point_cycles.size())
+            bench_fail($sformatf("%s: unpredicted result data 0x%016h tag 0x%02h in cycle %0d",
+                                 segment_name, word.data, word.tag, word.cycle - origin));
+        if (candidate >= candidate_count[point])
+            bench_fail($sformatf("%s: point %0d has no expected value for bank set %0d",
+                                 segment_name, point, candidate));
+        expected = candidates[first_candidate[point] + candidate];
+        if (word.data !== expected.data || word.tag !== expected.tag)
+            bench_fail($sformatf("%s: point %0d (cycle %0d): expected data 0x%016h tag 0x%02h, seen data 0x%016h tag 0x%02h",
+                                 segment_name, point, word.cycle - origin, expected.data,
+                                 expected.tag, word.data, word.tag));
+    endtask
+
+    task automatic expect_results(int first, int last, longint deadline_relative);
+        chain_word_t word;
+        for (int point = first; point <= last; point++) begin
+            next_own_result(deadline_relative, point, word);
+            compare_result(point, 0, word);
+        end
+    endtask
+
+    task automatic expect_quiet(longint cycles);
+        wait_cycles(cycles);
+        if (chain.own_results.size() != 0)
+            compare_result(point_cycles.size(), 0, chain.own_results[0]);
+    endtask
+
+    task automatic run_segment(string name);
+        load_case(name);
+        configure_segment();
+        start_segment();
+        expect_results(0, point_cycles.size() - 1, end_cycle);
+        expect_quiet(quiet_cycles);
+        finish_segment();
+    endtask
+
+    // Lets the chain empty and checks that every pass-through word came out
+    task automatic drain_chain();
+        chain.source_percent = 0;
+        chain.ready_percent = 100;
+        chain.ready_burst = 1;
+        wait_cycles(40);
+        if (chain.waiting.size() != 0)
+            bench_fail($sformatf("chain: %0d pass-through words never came out, the first accepted in cycle %0d",
+                                 chain.waiting.size(), chain.waiting[0].cycle));
+    endtask
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+
+    // Tap-products per FIR2 output: four channels of L2 + 2 x L1
+    localparam int TAP_PRODUCTS_PER_OUTPUT = 4 * (64 + 2 * L1);
+
+    task automatic run_workload();
+        longint span;
+        longint products;
+        int     gate_cycles = -1;
+        chain_word_t word;
+
+        // Continuous, with the chain idle so that results keep their pace
+        load_case("workload_continuous");
+        configure_segment();
+        $display("FIGURE regeneration_cycles %0d", regeneration_cycles);
+        start_segment();
+        expect_results(0, point_cycles.size() - 1, end_cycle);
+        span = result_cycles[result_cycles.size() - 1] - result_cycles[0];
+        products = longint'(result_cycles.size() - 1) * outputs_per_point * TAP_PRODUCTS_PER_OUTPUT;
+        $display("FIGURE tap_products_per_thousand_cycles %0d", (products * 1000 + span / 2) / span);
+        expect_quiet(quiet_cycles);
+        finish_segment();
+
+        // Windowed, pulsed gating, with pass-through traffic
+        chain.source_percent = 30;
+        run_segment("workload_windowed");
+        if (chain.passed_steady == 0)
+            bench_fail("workload: no pass-through word to time");
+        $display("FIGURE chain_pass_cycles %0d", chain.steady_latency_max);
+        drain_chain();
+
+        // One gated sample per point, its test word coding the capture cycle
+        load_case("workload_latency");
+        configure_segment();
+        start_segment();
+        for (int point = 0; point < point_cycles.size(); point++) begin
+            real    ratio;
+            int     code;
+            int     latency;
+            next_own_result(end_cycle, point, word);
+            compare_result(point, 0, word);
+            ratio = fp32_to_real(word.data[31:0]) * 64.0;
+            code = $rtoi(ratio + 0.5);
+            latency = (code - int'(trigger_cycles[point + 1] & 255)) & 255;
+            if (latency > gate_cycles)
+                gate_cycles = latency;
+        end
+        expect_quiet(quiet_cycles);
+        finish_segment();
+        $display("FIGURE trigger_gate_cycles %0d", gate_cycles);
+    endtask
+
+    // ========================================================================
+    // Run: register map
+    // ========================================================================
+
+    function automatic logic [4:0] refusal(int ratio, int shift, int length);
+        logic [4:0] bits = '0;
+        bits[REFUSED_RATIO]  = !(ratio >= 8 && ratio <= 4096);
+        bits[REFUSED_SHIFT]  = shift > 60;
+        bits[REFUSED_LENGTH] = !(length >= 8 && length <= 250);
+        bits[REFUSED_SLOTS]  = length > 8 * ratio;
+        bits[CONFIG_REFUSED] = |bits[4:1];
+        return bits;
+    endfunction
+
+    task automatic check_reset_values(string what);
+        expect_register(CONTROL, 0, what);
+        for (int index = 0; index < PLAIN_REGISTERS; index++)
+            expect_register(plain_register(index).address, plain_register(index).reset_value, what);
+        expect_register(STATUS, 0, what);
+        expect_register(ABORT_COUNT, 0, what);
+        expect_register(DROP_COUNT, 0, what);
+        for (int k = 0; k < L1; k += 7)
+            expect_register(FIR1_COEFFICIENT + 12'(k), 0, what);
+    endtask
+
+    task automatic restore_defaults();
+        for (int index = 0; index < PLAIN_REGISTERS; index++)
+            if (plain_register(index).address != PULSE_PERIOD && plain_register(index).address != PULSE_DUTY)
+                write_register(plain_register(index).address, plain_register(index).reset_value);
+    endtask
+
+    task automatic run_registers();
+        logic [11:0] unlisted [] = '{12'h00D, 12'h00E, 12'h00F, 12'h013, 12'h01F, 12'h020,
+                                     12'h040, 12'h080, 12'h0FF, 12'h120, 12'h13F, 12'h180,
+                                     12'h200, 12'h201, 12'h210, 12'h300, 12'h400, 12'h800,
+                                     12'h810, 12'hFFF};
+        int cases [][3] = '{'{8, 15, 64}, '{7, 15, 56}, '{7, 15, 64}, '{4096, 60, 250},
+                            '{4097, 60, 250}, '{0, 15, 64}, '{8191, 15, 64}, '{8, 61, 64},
+                            '{8, 63, 64}, '{8, 15, 7}, '{8, 15, 8}, '{32, 15, 251},
+                            '{8, 15, 65}, '{31, 15, 250}, '{32, 15, 250}, '{8, 15, 0},
+                            '{8, 15, 255}, '{7, 61, 7}};
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [31:0] status_before;
+
+        // Reset values and unlisted addresses
+        check_reset_values("reset values");
+        foreach (unlisted[index])
+            expect_register(unlisted[index], 0, "unlisted address");
+
+        // Writable bits
+        for (int index = 0; index < PLAIN_REGISTERS; index++) begin
+            register_t register;
+            register = plain_register(index);
+            write_register(register.address, 32'hFFFF_FFFF);
+            expect_register(register.address, register.mask, "all ones");
+            write_register(register.address, 32'h0);
+            expect_register(register.address, 32'h0, "all zeros");
+            write_register(register.address, 32'h5A3C_96E1);
+            expect_register(register.address, 32'h5A3C_96E1 & register.mask, "pattern");
+        end
+        for (int k = 0; k < L1; k++) begin
+            write_register(FIR1_COEFFICIENT + 12'(k), 32'hFFFF_FFFF);
+            expect_register(FIR1_COEFFICIENT + 12'(k), FIR1_MASK, "FIR1 all ones");
+            write_register(FIR1_COEFFICIENT + 12'(k), 32'(k * 32'h0000_2F1D + 32'h0001_5555));
+        end
+        for (int k = 0; k < L1; k++)
+            expect_register(FIR1_COEFFICIENT + 12'(k), (k * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
+                            "FIR1 pattern");
+        expect_register(CONTROL, 0, "CONTROL untouched");
+
+        // No aliases: unlisted writes change nothing
+        for (int index = 0; index < PLAIN_REGISTERS; index++)
+            write_register(plain_register(index).address, 32'(index * 32'h0101_0101 + 32'h0F0E_0D0C));
+        foreach (unlisted[index])
+            write_register(unlisted[index], 32'hFFFF_FFFF);
+        write_register(STATUS, 32'h0000_0000);
+        for (int index = 0; index < PLAIN_REGISTERS; index++)
+            expect_register(plain_register(index).address,
+                            32'(index * 32'h0101_0101 + 32'h0F0E_0D0C) & plain_register(index).mask,
+                            "after unlisted writes");
+        foreach (unlisted[index])
+            expect_register(unlisted[index], 0, "unlisted after write");
+        for (int k = 0; k < L1; k++)
+            expect_register(FIR1_COEFFICIENT + 12'(k), (k * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
+                            "FIR1 after unlisted writes");
+        restore_defaults();
+
+        // Refusals of ARM = 1
+        foreach (cases[index]) begin
+            logic [4:0] expected;
+            string      what;
+            expected = refusal(cases[index][0], cases[index][1], cases[index][2]);
+            what = $sformatf("refusal R %0d shift %0d L2 %0d", cases[index][0], cases[index][1],
+                             cases[index][2]);
+            write_register(CIC_RATIO, cases[index][0]);
+            write_register(CIC_SHIFT, cases[index][1]);
+            write_register(FIR2_LENGTH, cases[index][2]);
+            write_register(CONTROL, 1);
+            read_status(status);
+            if (status[4:0] !== expected || status[ARMED] !== (expected == 0))
+                bench_fail($sformatf("%s: STATUS 0x%08h, expected refusal bits %05b", what, status,
+                                     expected));
+            expect_register(CONTROL, 32'(expected == 0), what);
+            write_register(CONTROL, 0);
+        end
+        restore_defaults();
+
+        // Fixed while armed, with the generator idle so that STATUS holds still
+        wait_status_bit(GENERATOR_BUSY, 1'b0, REGENERATION_LIMIT + 64, "generator idle");
+        write_register(CONTROL, 1);
+        read_status(status_before);
+        write_register(NCO_FREQUENCY, 32'h1234_5678);
+        write_register(CIC_RATIO, 16);
+        write_register(CIC_SHIFT, 20);
+        write_register(FIR2_LENGTH, 32);
+        write_register(FIR1_COEFFICIENT + 5, 32'h0000_1111);
+        write_register(CONTROL, 32'h3);
+        expect_register(NCO_FREQUENCY, 0, "fixed while armed");
+        expect_register(CIC_RATIO, 8, "fixed while armed");
+        expect_register(CIC_SHIFT, 15, "fixed while armed");
+        expect_register(FIR2_LENGTH, 64, "fixed while armed");
+        expect_register(FIR1_COEFFICIENT + 5, (5 * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
+                        "fixed while armed");
+        expect_register(CONTROL, 1, "WINDOWED fixed while armed");
+        expect_register(STATUS, status_before, "ARM = 1 while armed");
+        for (int index = 0; index < PLAIN_REGISTERS; index++) begin
+            register_t register;
+            register = plain_register(index);
+            if (!register.fixed_while_armed && register.address != PULSE_PERIOD
+                && register.address != PULSE_DUTY) begin
+                write_register(register.address, 32'h0000_0003);
+                expect_register(register.address, 32'h0000_0003, "writable while armed");
+            end
+        end
+        restore_defaults();
+        write_register(CONTROL, 0);
+        expect_status_bit(ARMED, 1'b0, "disarm");
+        write_register(CIC_RATIO, 16);
+        expect_register(CIC_RATIO, 16, "writable after disarm");
+        write_register(CONTROL, 2);
+        expect_register(CONTROL, 2, "WINDOWED while disarmed");
+        write_register(CONTROL, 0);
+        restore_defaults();
+
+        // Generator status
+        write_register(PULSE_PERIOD, 300);
+        wait_status_bit(GENERATOR_BUSY, 1'b0, 20000, "generator, P < 512");
+        expect_status_bit(GENERATOR_REFUSED, 1'b1, "generator, P < 512");
+        expect_status_bit(BANK_PENDING, 1'b0, "generator, P < 512");
+        write_register(PULSE_DUTY, 0);
+        write_register(PULSE_PERIOD, 40000);
+        wait_status_bit(GENERATOR_BUSY, 1'b0, 20000, "generator, Lh > L2");
+        expect_status_bit(GENERATOR_REFUSED, 1'b1, "generator, Lh > L2");
+        write_register(FIR2_LENGTH, 250);
+        write_register(CIC_RATIO, 32);
+        write_register(PULSE_DUTY, 200);
+        write_register(PULSE_PERIOD, 60000);
+        // 256 bank words per SRAM take at least 256 cycles, longer than a read
+        expect_status_bit(GENERATOR_BUSY, 1'b1, "generator, long job");
+        wait_status_bit(BANK_PENDING, 1'b1, REGENERATION_LIMIT + 64, "generator, long job");
+        expect_status_bit(GENERATOR_REFUSED, 1'b0, "generator, long job");
+        expect_status_bit(GENERATOR_BUSY, 1'b0, "generator, long job");
+        expect_status_bit(ACTIVE_BANK, 1'b0, "before the first swap");
+
+        // Running, points, aborts and the swap
+        write_register(POINT_LENGTH, 1000);
+        write_register(CONTROL, 1);
+        expect_status_bit(RUNNING, 1'b0, "armed before a trigger");
+        triggers_requested = 1;
+        wait_status_bit(RUNNING, 1'b1, 200, "trigger");
+        expect_status_bit(POINT_ACTIVE, 1'b0, "no strobe yet");
+        strobes_requested = 1;
+        wait_status_bit(POINT_ACTIVE, 1'b1, 200, "strobe");
+        wait_status_bit(ACTIVE_BANK, 1'b1, 4000, "swap");
+        expect_status_bit(BANK_PENDING, 1'b0, "swap");
+        expect_register(ABORT_COUNT, 0, "one point");
+        strobes_requested = 1;
+        wait_cycles(20);
+        expect_register(ABORT_COUNT, 1, "strobe during a point");
+        expect_status_bit(POINT_ACTIVE, 1'b1, "strobe during a point");
+        write_register(ABORT_COUNT, 32'h0000_1234);
+        expect_register(ABORT_COUNT, 0, "write clears ABORT_COUNT");
+        read_status(status_before);
+        write_register(STATUS, 32'hFFFF_FFFF);
+        expect_register(STATUS, status_before, "write ones to STATUS");
+        write_register(CONTROL, 0);
+        read_status(status);
+        if (status[ARMED] !== 1'b0 || status[RUNNING] !== 1'b0 || status[POINT_ACTIVE] !== 1'b0)
+            bench_fail($sformatf("disarm: STATUS 0x%08h still armed, running or in a point", status));
+        write_register(CONTROL, 1);
+        expect_status_bit(RUNNING, 1'b0, "re-armed, waiting for a trigger");
+
+        // Every strobe aborts the point before it, which saturates the count
+        triggers_requested = 1;
+        wait_cycles(10);
+        strobe_storm = 1'b1;
+        wait_cycles(40000);
+        master.read(ABORT_COUNT, value);
+        if (value < 39000 || value > 40100)
+            bench_fail($sformatf("abort storm: ABORT_COUNT 0x%08h after 40,000 strobes", value));
+        wait_cycles(26000);
+        strobe_storm = 1'b0;
+        expect_register(ABORT_COUNT, 32'h0000_FFFF, "ABORT_COUNT saturates");
+        write_register(ABORT_COUNT, 0);
+        expect_register(ABORT_COUNT, 0, "ABORT_COUNT cleared");
+        write_register(CONTROL, 0);
+    endtask
+
+    // ========================================================================
+    // Run: chain
+    // ========================================================================
+
+    task automatic run_chain();
+        chain.source_percent = 55;
+        chain.ready_percent = 70;
+        chain.ready_burst = 6;
+        run_segment("chain_results");
+
+        // Long stalls against a busy source, with no own results
+        chain.source_percent = 90;
+        chain.ready_percent = 35;
+        chain.ready_burst = 25;
+        wait_cycles(6000);
+        drain_chain();
+        if (chain.passed_words < 4000)
+            bench_fail($sformatf("chain: only %0d pass-through words", chain.passed_words));
+    endtask
+
+    // ========================================================================
+    // Run: sample reset at random offsets during chain traffic
+    // ========================================================================
+
+    task automatic run_chain_reset();
+        chain.own_id = 2'd0;
+        chain.source_percent = 60;
+        chain.ready_percent = 75;
+        chain.ready_burst = 4;
+        pin_noise = 1'b1;
+        for (int round = 0; round < 40; round++) begin
+            real length;
+            wait_cycles(40 + random_below(200));
+            if (round % 8 == 0)
+                write_register(GATE_WIDTH, 32'h0000_1234);
+            #(random_fraction(0.05, 0.95) * sample_period);
+            length = (SAMPLE_RESET_CYCLES + random_below(12)) * sample_period
+                     + random_fraction(0.0, 0.9) * sample_period;
+            pulse_sample_reset(length);
+            if (round % 8 == 0) begin
+                wait_cycles(4);
+                expect_register(GATE_WIDTH, 0, "sample reset clears the registers");
+            end
+        end
+        pin_noise = 1'b0;
+        wait_cycles(20);
+        drain_chain();
+        if (chain.flushes < 20)
+            bench_fail($sformatf("chain reset: only %0d resets caught words in flight", chain.flushes));
+    endtask
+
+    // ========================================================================
+    // Run: resets at their minimum lengths in each cycle of an access
+    // ========================================================================
+
+    localparam int KIND_CONFIG = 1;
+    localparam int KIND_SAMPLE = 2;
+    localparam int KIND_BOTH   = 3;
+
+    // Sample edge that first follows a time
+    function automatic realtime next_sample_edge(realtime moment);
+        realtime moment_edge = sample_rise_time;
+        while (moment_edge > moment)
+            moment_edge -= sample_period;
+        while (moment_edge <= moment)
+            moment_edge += sample_period;
+        return moment_edge;
+    endfunction
+
+    task automatic reset_episode(int kind, bit write, int position);
+        logic [31:0] previous = 32'(16'h0101 + random_below(16'hFE00));
+        logic [31:0] value    = 32'(16'h0100 + random_below(16'hFE00)) ^ 32'h0000_8000;
+        logic [31:0] read_data;
+        logic [31:0] final_value;
+        realtime     edge0;
+        realtime     assert_time;
+        realtime     ack_time = 0.0;
+        bit          completed;
+        bit          finished_before;
+        bit          allow_previous = 1'b0;
+        bit          allow_new = 1'b0;
+        bit          allow_reset = 1'b0;
+        bit          read_may_be_previous = 1'b0;
+        bit          read_may_be_reset = 1'b0;
+        string       what;
+
+        if (value == previous)
+            value ^= 32'h0000_0001;
+        // CONTROL holds WINDOWED, so that a write that lost its address shows
+        write_register(CONTROL, 32'h0000_0002);
+        write_register(GATE_WIDTH, previous);
+        wait_cycles(random_below(7));
+
+        // Position counts cycles of the reset's own clock from edge 0
+        fork
+            master.access(write, GATE_WIDTH, value, read_data, completed);
+            begin
+                @(master.request_driven);
+                edge0 = config_rise_time + config_period;
+                assert_time = edge0 + (position + random_fraction(0.1, 0.9))
+                              * (kind == KIND_CONFIG ? config_period : sample_period);
+                #(assert_time - $realtime);
+                fork
+                    if (kind != KIND_SAMPLE)
+                        pulse_config_reset(CONFIG_RESET_CYCLES * config_period);
+                    if (kind != KIND_CONFIG)
+                        pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+                join
+            end
+        join
+        if (completed)
+            ack_time = master.edge_times[master.edge_times.size() - 1];
+        finished_before = completed && ack_time < assert_time;
+        wait_cycles(longint'(6 * config_period / sample_period));
+        master.read(GATE_WIDTH, final_value);
+        expect_register(CONTROL, kind == KIND_CONFIG ? 32'h0000_0002 : 32'h0, "no stray write after a reset");
+
+        // Outcome table of the interface specification
+        what = $sformatf("%s reset in a %s, %0d %s after edge 0", kind == KIND_CONFIG ? "config"
+                         : kind == KIND_SAMPLE ? "sample" : "both", write ? "write" : "read",
+                         position, kind == KIND_CONFIG ? "config cycles" : "sample cycles");
+        if (finished_before) begin
+            read_may_be_previous = 1'b1;
+            allow_previous = !write && kind == KIND_CONFIG;
+            allow_new      = write && kind == KIND_CONFIG;
+            allow_reset    = kind != KIND_CONFIG;
+        end else if (kind == KIND_CONFIG) begin
+            if (completed)
+                bench_fail({what, ": config_ack rose after config_rst_n"});
+            allow_previous = !write || assert_time < edge0 + 2 * config_period;
+            allow_new      = write && assert_time > edge0 + config_period;
+        end else if (kind == KIND_BOTH) begin
+            if (completed)
+                bench_fail({what, ": config_ack rose after config_rst_n"});
+            allow_reset = 1'b1;
+        end else begin
+            // The sample side performs the access on the third sample edge
+            // after edge 1, and a reset holds from the second edge after its
+            // assertion. One edge either side of that counts as undecided.
+            realtime perform;
+            realtime hold;
+            bit      early;
+            perform = next_sample_edge(edge0 + config_period) + 2 * sample_period;
+            hold    = next_sample_edge(assert_time) + sample_period;
+            early   = hold < perform - sample_period / 2;
+            if (!completed)
+                bench_fail({what, ": config_ack never rose"});
+            allow_new            = write;
+            allow_reset          = !write || !early;
+            read_may_be_reset    = 1'b1;
+            read_may_be_previous = !early;
+        end
+        if (!write && completed
+            && !((read_may_be_previous && read_data === previous) || (read_may_be_reset && read_data === 0)))
+            bench_fail($sformatf("%s: read returned 0x%08h (before 0x%08h)", what, read_data,
+                                 previous));
+        if (!((allow_previous && final_value === previous) || (allow_new && final_value === value)
+              || (allow_reset && final_value === 0)))
+            bench_fail($sformatf("%s: GATE_WIDTH is 0x%08h after the access (before 0x%08h, written 0x%08h)",
+                                 what, final_value, previous, value));
+    endtask
+
+    task automatic run_resets();
+        // From the random power-up state, both at their minimum lengths
+        check_reset_values("reset from a random state");
+        chain.own_id = 2'd3;
+        chain.source_percent = 20;
+        chain.ready_percent = 80;
+        chain.ready_burst = 3;
+        pin_noise = 1'b1;
+        for (int write = 1; write >= 0; write--) begin
+            for (int position = -1; position <= 6; position++)
+                reset_episode(KIND_CONFIG, write, position);
+            for (int position = -3; position <= 32; position++)
+                reset_episode(KIND_SAMPLE, write, position);
+            for (int position = -3; position <= 32; position += 2)
+                reset_episode(KIND_BOTH, write, position);
+        end
+        pin_noise = 1'b0;
+        check_reset_values("after the reset sweep");
+        drain_chain();
+        run_segment("resets_after");
+    endtask
+
+    // ========================================================================
+    // Run: each reset alone in mid-traffic
+    // ========================================================================
+
+    bit background_reads = 1'b0;
+
+    task automatic read_in_background();
+        logic [31:0] ignored;
+        bit          completed;
+        while (background_reads) begin
+            master.access(1'b0, STATUS, 0, ignored, completed);
+            #(config_period * random_below(4));
+        end
+    endtask
+
+    // Access in the first config_clk cycle after a reset ends
+    task automatic access_after_reset(logic [11:0] address, logic [31:0] data, logic [31:0] expected,
+                                      string what);
+        logic [31:0] value;
+        bit          completed;
+        master.access(1'b1, address, data, value, completed, 1'b1);
+        if (!completed)
+            bench_fail({what, ": write cut short"});
+        master.access(1'b0, address, 0, value, completed);
+        if (!completed || value !== expected)
+            bench_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address,
+                                 value, expected));
+    endtask
+
+    task automatic run_traffic_resets();
+        longint reset_cycle;
+        chain.source_percent = 40;
+        chain.ready_percent = 85;
+        chain.ready_burst = 3;
+
+        // Config reset: the sample domain carries on
+        load_case("traffic_config_reset");
+        configure_segment();
+        start_segment();
+        if (resets.size() != 1 || resets[0][87:80] != 8'(RESET_CONFIG))
+            bench_fail({segment_name, ": expected one config reset in the case"});
+        reset_cycle = longint'(resets[0][63:0]);
+        fork
+            expect_results(0, point_cycles.size() - 1, end_cycle);
+            begin
+                background_reads = 1'b1;
+                fork
+                    read_in_background();
+                join_none
+                wait_until_relative(reset_cycle);
+                #(random_fraction(0.1, 0.9) * sample_period);
+                config_rst_n = 1'b0;
+                background_reads = 1'b0;
+                #(CONFIG_RESET_CYCLES * config_period);
+                config_rst_n = 1'b1;
+                if (master.busy)
+                    bench_fail("traffic: the access caught by config_rst_n did not end");
+                access_after_reset(INSTANCE_ID, 2, 2, "access after config reset");
+                expect_register(CONTROL, 1, "config reset keeps the registers");
+            end
+        join
+        expect_quiet(quiet_cycles);
+        finish_segment();
+
+        // Sample reset: results so far are delivered, the rest is lost
+        load_case("traffic_sample_reset");
+        configure_segment();
+        start_segment();
+        if (resets.size() != 1 || resets[0][87:80] != 8'(RESET_SAMPLE))
+            bench_fail({segment_name, ": expected one sample reset in the case"});
+        reset_cycle = longint'(resets[0][63:0]);
+        background_reads = 1'b1;
+        fork
+            read_in_background();
+        join_none
+        expect_results(0, point_cycles.size() - 1, reset_cycle);
+        wait_until_relative(reset_cycle - 200);
+        background_reads = 1'b0;
+        wait (!master.busy);
+        wait_until_relative(reset_cycle);
+        #(random_fraction(0.1, 0.9) * sample_period);
+        pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+        segment_running = 1'b0;
+        access_after_reset(GATE_WIDTH, 32'h0000_2222, 32'h0000_2222, "access after sample reset");
+        expect_register(CONTROL, 0, "sample reset disarms");
+        expect_register(CIC_RATIO, 8, "sample reset clears the registers");
+        wait_cycles(3000);
+        if (chain.own_results.size() != 0)
+            bench_fail("traffic: a result came out after the sample reset");
+        drain_chain();
+
+        // From scratch after the sample reset, with the tag count restarted
+        chain.source_percent = 40;
+        chain.ready_percent = 85;
+        run_segment("traffic_after_reset");
+        drain_chain();
+    endtask
+
+    // ========================================================================
+    // Run: strobes at their shortest spacing
+    // ========================================================================
+
+    task automatic run_strobes();
+        run_segment("strobes_pl0");
+        run_segment("strobes_pl3");
+        run_segment("strobes_pl0_pending");
+        run_segment("strobes_pl3_pending");
+        run_segment("strobes_nan");
+    endtask
+
+    // ========================================================================
+    // Run: pulse-parameter writes around a swapping pass start
+    // ========================================================================
+
+    // Places a write so that the sample side performs it on the edge of
+    // relative cycle `target`, by stretching config_clk beforehand
+    task automatic place_pulse_write(longint target, logic [15:0] period, logic [15:0] duty,
+                                     output longint last_ack);
+        longint  target_edge = origin + target;
+        realtime edge1 = edge_time(target_edge) - 2.5 * sample_period;
+        realtime edge_earlier = edge1 - 2 * config_period;
+        wait (!master.busy);
+        if (edge_earlier < $realtime + 2 * config_period)
+            bench_fail($sformatf("%s: too late to place a write in cycle %0d", segment_name, target));
+        config_hold_until = edge_earlier;
+        write_register(PULSE_PERIOD, period);
+        write_register(PULSE_DUTY, duty);
+        last_ack = master.ack_cycle;
+    endtask
+
+    // Binary search of the write offset over -64 to 64 cycles, then single
+    // cycles around the boundary that it finds
+    localparam int SEARCH_STEPS = 7;
+
+    task automatic run_swap();
+        logic [31:0] status;
+        chain_word_t word;
+        int          sweep;
+        int          low = -64;
+        int          high = 64;
+        bit          seen_swap = 1'b0;
+        bit          seen_cancel = 1'b0;
+        int          active_set = 0;
+        logic        active_bank;
+        longint      write_ack;
+
+        load_case("swap_sweep");
+        sweep = pulses.size() - 1;
+        configure_segment();
+        start_segment();
+
+        // Point 0 takes bank B, then the next bank is written well after
+        place_pulse_write(longint'(pulses[0][63:32]), pulses[0][31:16], pulses[0][15:0], write_ack);
+        wait_until_relative(strobe_cycles[0] + 1500);
+        read_status(status);
+        if (status[ACTIVE_BANK] !== 1'b1)
+            bench_fail($sformatf("%s: STATUS 0x%08h after the first swap", segment_name, status));
+        active_bank = 1'b1;
+        next_own_result(strobe_cycles[1] - 100, 0, word);
+        compare_result(0, 0, word);
+
+        for (int point = 1; point <= sweep + 1; point++) begin
+            int  offset;
+            bit  swapped;
+            expect_pending_in_time(write_ack, {segment_name, ": regeneration"});
+
+            if (point <= sweep) begin
+                if (point <= SEARCH_STEPS)
+                    offset = (low + high) >>> 1;
+                else
+                    offset = high - 3 + point - SEARCH_STEPS;
+                place_pulse_write(longint'(pulses[point][63:32]) + offset, pulses[point][31:16],
+                                  pulses[point][15:0], write_ack);
+            end
+
+            wait_until_relative(strobe_cycles[point] + 1500);
+            read_status(status);
+            swapped = status[ACTIVE_BANK] !== active_bank;
+            active_bank = status[ACTIVE_BANK];
+            if (point > sweep && !swapped)
+                bench_fail($sformatf("%s: the last bank was never taken (STATUS 0x%08h)",
+                                     segment_name, status));
+            if (swapped)
+                active_set = point;
+
+            next_own_result(point <= sweep ? strobe_cycles[point + 1] - 100 : end_cycle, point, word);
+            compare_result(point, point <= sweep ? active_set : 0, word);
+
+            if (point <= sweep) begin
+                if (swapped)
+                    seen_swap = 1'b1;
+                else
+                    seen_cancel = 1'b1;
+                if (point <= SEARCH_STEPS) begin
+                    if (swapped)
+                        high = offset;
+                    else
+                        low = offset;
+                end else if (seen_swap && seen_cancel && swapped != (offset >= high)) begin
+                    bench_fail($sformatf("%s: a write %0d cycles from the pass estimate %s the swap, the boundary being %0d",
+                                         segment_name, offset, swapped ? "kept" : "cancelled",
+                                         high));
+                end
+            end
+        end
+        $display("NOTE swap boundary %0d cycles after the model's pass start", high);
+        expect_quiet(quiet_cycles);
+        finish_segment();
+    endtask
+
+    // ========================================================================
+    // Run: full result buffer
+    // ========================================================================
+
+    task automatic run_drops();
+        chain_word_t word;
+        logic [31:0] status;
+        logic [31:0] drops;
+        int          delivered = 0;
+        int          second_phase;
+        longint      release_cycle;
+
+        chain.ready_percent = 0;
+        load_case("drops");
+        second_phase = int'(marks[MARK_SECOND_PHASE]);
+        release_cycle = marks[MARK_RELEASE];
+        configure_segment();
+        start_segment();
+
+        // Stalled until every first-phase point has ended
+        wait_until_relative(release_cycle - 400);
+        master.read(DROP_COUNT, drops);
+        read_status(status);
+        if (status[DROPPED] !== 1'b1 || status[24:16] !== 9'd256)
+            bench_fail($sformatf("drops: STATUS 0x%08h with the chain stalled, expected DROPPED and 256 results",
+                                 status));
+        wait_until_relative(release_cycle);
+        chain.ready_percent = 100;
+        wait_cycles(600);
+        while (chain.own_results.size() != 0) begin
+            word = chain.own_results.pop_front();
+            compare_result(delivered, 0, word);
+            delivered++;
+        end
+        if (delivered < 256 || delivered > 258 || drops != second_phase - delivered)
+            bench_fail($sformatf("drops: %0d results delivered and DROP_COUNT %0d, of %0d",
+                                 delivered, drops, second_phase));
+        $display("NOTE %0d results held with the chain stalled, %0d dropped", delivered, drops);
+        expect_register(DROP_COUNT, drops, "DROP_COUNT after the release");
+        read_status(status);
+        if (status[DROPPED] !== 1'b1 || status[24:16] !== 9'd0)
+            bench_fail($sformatf("drops: STATUS 0x%08h after the release", status));
+        write_register(STATUS, 32'h0000_8000);
+        expect_status_bit(DROPPED, 1'b0, "write 1 clears DROPPED");
+        write_register(DROP_COUNT, 32'h0000_FFFF);
+        expect_register(DROP_COUNT, 0, "write clears DROP_COUNT");
+
+        // The tag counts delivered results only
+        for (int point = second_phase; point < point_cycles.size(); point++) begin
+            result_t expected;
+            expected = candidates[first_candidate[point]];
+            next_own_result(end_cycle, point, word);
+            expected.tag[5:0] = expected.tag[5:0] + 6'(delivered - 256);
+            if (word.data !== expected.data || word.tag !== expected.tag)
+                bench_fail($sformatf("drops: point %0d: expected data 0x%016h tag 0x%02h, seen data 0x%016h tag 0x%02h",
+                                     point, expected.data, expected.tag, word.data, word.tag));
+        end
+        expect_quiet(quiet_cycles);
+        expect_register(DROP_COUNT, 0, "no drops in the second phase");
+        expect_status_bit(DROPPED, 1'b0, "no drops in the second phase");
+        finish_segment();
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    longint watchdog_cycles = 0;
+
+    initial begin : main
+        int seed;
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        if (!$value$plusargs("test=%s", test_name))
+            bench_fail("no +test= given");
+        random_state = xorshift32(random_state ^ 32'(seed));
+        chain.random_state = xorshift32(chain.random_state ^ 32'(seed * 7919));
+        chain.drive_delay = sample_period / 8;
+
+        case (test_name)
+            "workload":       watchdog_cycles = 120_000;
+            "registers":      watchdog_cycles = 220_000;
+            "chain":          watchdog_cycles = 60_000;
+            "chain_reset":    watchdog_cycles = 60_000;
+            "resets":         watchdog_cycles = 250_000;
+            "traffic_resets": watchdog_cycles = 80_000;
+            "strobes":        watchdog_cycles = 120_000;
+            "swap":           watchdog_cycles = 330_000;
+            "drops":          watchdog_cycles = 80_000;
+            "ratio4096":      watchdog_cycles = 260_000;
+            "long_point":     watchdog_cycles = 2_300_000;
+            default:          bench_fail({"unknown test ", test_name});
+        endcase
+        fork
+            begin
+                #(watchdog_cycles * sample_period);
+                bench_fail($sformatf("watchdog: %s still running after %0d cycles", test_name,
+                                     watchdog_cycles));
+            end
+        join_none
+
+        power_on_reset(test_name == "resets");
+        case (test_name)
+            "workload":       run_workload();
+            "registers":      run_registers();
+            "chain":          run_chain();
+            "chain_reset":    run_chain_reset();
+            "resets":         run_resets();
+            "traffic_resets": run_traffic_resets();
+            "strobes":        run_strobes();
+            "swap":           run_swap();
+            "drops":          run_drops();
+            "ratio4096":      run_segment("ratio4096");
+            "long_point":     run_segment("long_point");
+            default: ;
+        endcase
+        drain_chain();
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule

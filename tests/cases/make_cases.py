@@ -1,0 +1,563 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# make_cases.py
+# Expected results of the testbench runs from the model
+# ==========================================================================
+
+import math
+import pathlib
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import kinross_model as model  # noqa: E402
+
+# --------------------------------------------------------------------------
+# Record layout, as in tb/kinross_bench_pkg.sv
+# --------------------------------------------------------------------------
+
+RECORD_WRITE    = 0x01
+RECORD_PENDING  = 0x02
+RECORD_ARM      = 0x03
+RECORD_ADC      = 0x04
+RECORD_TRIGGER  = 0x05
+RECORD_STROBE   = 0x06
+RECORD_POINT    = 0x07
+RECORD_RESULT   = 0x08
+RECORD_PULSE    = 0x09
+RECORD_RESET    = 0x0A
+RECORD_MARK     = 0x0B
+RECORD_END      = 0x0C
+
+ADC_XORSHIFT       = 0
+ADC_CYCLE_CODE     = 1
+ADC_ZERO_REFERENCE = 2
+
+RESET_SAMPLE    = 1
+RESET_CONFIG    = 2
+
+MARK_RELEASE      = 1
+MARK_SECOND_PHASE = 2
+
+REGISTER = {
+    "control":        0x000,
+    "instance_id":    0x001,
+    "nco_frequency":  0x002,
+    "cic_ratio":      0x003,
+    "cic_shift":      0x004,
+    "gate_delay":     0x005,
+    "gate_width":     0x006,
+    "fir2_length":    0x007,
+    "point_length":   0x008,
+    "settle_outputs": 0x009,
+    "strobe_delay":   0x00A,
+    "pulse_period":   0x00B,
+    "pulse_duty":     0x00C,
+}
+FIR1_BASE = 0x100
+
+LANES       = 16
+GROUPS      = LANES // 4
+L1          = 2 * LANES
+DELAY       = model.CAPTURE_DELAY
+NCO_DEFAULT = 0x0A3D70A4
+TRIGGER_CYCLE = 64
+
+# Sum of the result latency allowances, in cycles after the last block of
+# the last point: pass, pacing buffer, ratio unit and result buffer.
+LATENCY_SLACK = 2000
+
+# A strobe must keep clear of a pass that takes a bank, because the
+# design's pass start may come later than the schedule model's.
+MARGIN_BEFORE_PASS = 24
+MARGIN_AFTER_PASS  = 64
+
+
+# --------------------------------------------------------------------------
+# Filters and stimulus
+# --------------------------------------------------------------------------
+
+def lowpass(taps, cutoff, total=1 << 17):
+    """Hamming-windowed sinc quantized to 18 bits with an exact DC sum."""
+    centre = (taps - 1) / 2
+    ideal = []
+    for k in range(taps):
+        t = k - centre
+        sinc = 2 * cutoff if t == 0 else math.sin(2 * math.pi * cutoff * t) / (math.pi * t)
+        ideal.append(sinc * (0.54 - 0.46 * math.cos(2 * math.pi * k / (taps - 1))))
+    scale = total / sum(ideal)
+    quantized = [round(value * scale) for value in ideal]
+    quantized[taps // 2] += total - sum(quantized)
+    assert all(-(1 << 17) <= value < (1 << 17) for value in quantized)
+    return quantized
+
+
+FIR1_LOWPASS = lowpass(L1, 0.21)
+FIR1_NARROW  = lowpass(L1, 0.12)
+
+
+def adc_arrays(mode, value, count):
+    """ADC words per bench cycle, as the bench drives them."""
+    if mode == ADC_XORSHIFT:
+        return model.adc_words(value, count)
+    if mode == ADC_CYCLE_CODE:
+        reference = model.signed(value & 0xFFFF, 16)
+        return [reference] * count, [(cycle & 0xFF) << 6 for cycle in range(count)]
+    if mode == ADC_ZERO_REFERENCE:
+        _, test = model.adc_words(value, count)
+        return [0] * count, test
+    raise ValueError(mode)
+
+
+# --------------------------------------------------------------------------
+# Segments
+# --------------------------------------------------------------------------
+
+class Segment:
+    """One armed stretch of a run, from configuration to its last result."""
+
+    def __init__(self, name, config, pulse=None, adc=(ADC_XORSHIFT, 1), kept_bank=None):
+        self.name = name
+        self.config = dict(model.REGISTER_DEFAULTS)
+        self.config.update({"nco_frequency": NCO_DEFAULT, "fir1": FIR1_LOWPASS})
+        self.config.update(config)
+        self.pulse = pulse
+        self.kept_bank = kept_bank
+        self.adc = adc
+        self.triggers = [TRIGGER_CYCLE]
+        self.strobes = []
+        self.records = []
+        self.points = []
+        self.coefficients = None
+        self.resets = []
+        self.marks = []
+        self.cut = None
+
+    @property
+    def ratio(self):
+        return self.config["cic_ratio"]
+
+    @property
+    def restart(self):
+        return self.triggers[0] + DELAY + self.config["gate_delay"]
+
+    def strobe_at(self, block, within=0):
+        """Add a strobe whose stamp falls on CIC block `block`."""
+        stamp = self.restart + block * self.ratio + within
+        self.strobes.append(stamp - DELAY - self.config["strobe_delay"])
+        return stamp
+
+    def block_end_cycle(self, block):
+        return self.restart + block * self.ratio + self.ratio - 1
+
+    def register_writes(self):
+        config = self.config
+        writes = [(REGISTER["control"], 0)]
+        for name in ("instance_id", "nco_frequency", "cic_ratio", "cic_shift", "gate_delay",
+                     "gate_width", "fir2_length", "point_length", "settle_outputs",
+                     "strobe_delay"):
+            writes.append((REGISTER[name], config[name]))
+        for k, value in enumerate(config["fir1"]):
+            writes.append((FIR1_BASE + k, value & 0x3FFFF))
+        return writes
+
+    def solve(self, tag_base=0, cycles=None, banks=None):
+        """Run the model and keep the points that the bench must see."""
+        length = self.config["fir2_length"]
+        if self.pulse is not None:
+            self.coefficients = model.generate_coefficients(*self.pulse, length)
+            assert self.coefficients is not None, f"{self.name}: generator refuses {self.pulse}"
+        else:
+            assert self.kept_bank is not None, f"{self.name}: no bank"
+            self.coefficients = self.kept_bank
+        if cycles is None:
+            cycles = self.last_cycle() + 1
+        reference, test = adc_arrays(*self.adc, cycles)
+        receiver = model.Receiver(self.config, lanes=LANES)
+        if banks is None:
+            banks = [(self.coefficients, 0)]
+        result = receiver.run(reference, test, self.triggers, self.strobes, banks)
+        assert result["restart_cycle"] == self.restart, f"{self.name}: restart"
+        assert not result["refused"], f"{self.name}: configuration refused"
+        self.check_margins(result)
+        if self.kept_bank is not None:
+            self.check_kept_bank(result)
+        for point in result["points"]:
+            assert point["bank"] is not None, f"{self.name}: point before the first swap"
+        self.result = result
+        self.points = [dict(point, tag=((self.config["instance_id"] & 3) << 6)
+                            | ((tag_base + index) & 63))
+                       for index, point in enumerate(result["points"])]
+        return self.points
+
+    def last_cycle(self):
+        """Cycle in which the last block of the last strobed point is captured."""
+        last_strobe = max(self.strobes)
+        stamp = last_strobe + DELAY + self.config["strobe_delay"]
+        block = (stamp - self.restart) // self.ratio
+        outputs = (-(-block // 4) + GROUPS + self.config["settle_outputs"]
+                   + self.config["point_length"] + 1)
+        return self.block_end_cycle(4 * outputs + 4 * GROUPS + 8)
+
+    def check_margins(self, result):
+        delay = DELAY + self.config["strobe_delay"]
+        for swap in result["swaps"]:
+            for strobe in self.strobes:
+                gap = strobe + delay - swap["cycle"]
+                assert gap >= MARGIN_AFTER_PASS or -gap >= MARGIN_BEFORE_PASS, (
+                    f"{self.name}: strobe {strobe} is {gap} cycles from pass {swap['pass']}")
+
+    def check_kept_bank(self, result):
+        # The bank is already active, so the model's swap at the first strobe
+        # must not move any point: the first strobe lands on a pass boundary.
+        first = result["points"][0] if result["points"] else None
+        assert first is None or first["block"] % (4 * GROUPS) == 0, (
+            f"{self.name}: first strobe of a kept bank is off a pass boundary")
+
+    def deadline(self, point_index=-1):
+        point = self.points[point_index]
+        last_output = point["start"] + point["length"] - 1
+        return (self.block_end_cycle(4 * last_output)
+                + 4 * self.ratio * (GROUPS + 2) + LATENCY_SLACK)
+
+    def quiet(self):
+        return min(4 * self.ratio * (GROUPS + 2), 20000) + 500
+
+    def emit(self, points=None, end=None):
+        """Write the segment's records, every point given, or `points`."""
+        points = self.points if points is None else points
+        records = []
+        for address, data in self.register_writes():
+            records.append((RECORD_WRITE, 0, address, data))
+        if self.pulse is not None:
+            records.append((RECORD_WRITE, 0, REGISTER["pulse_period"], self.pulse[0]))
+            records.append((RECORD_WRITE, 0, REGISTER["pulse_duty"], self.pulse[1]))
+            records.append((RECORD_PENDING, 0, 0, 0))
+        windowed = self.config["windowed"] << 1
+        if windowed:
+            records.append((RECORD_WRITE, 0, REGISTER["control"], windowed))
+        records.append((RECORD_ARM, 0, 0, windowed | 1))
+        mode, value = self.adc
+        records.append((RECORD_ADC, mode, 0, value))
+        for cycle in sorted(set(self.triggers)):
+            records.append((RECORD_TRIGGER, 0, 0, cycle))
+        for cycle in sorted(set(self.strobes)):
+            records.append((RECORD_STROBE, 0, 0, cycle))
+        for kind, cycle in self.resets:
+            records.append((RECORD_RESET, kind, 0, cycle))
+        for mark, value in self.marks:
+            records.append((RECORD_MARK, 0, mark, value))
+        records.extend(self.extra_records())
+        for index, point in enumerate(points):
+            last_output = point["start"] + point["length"] - 1
+            records.append((RECORD_POINT, 0, index, self.block_end_cycle(4 * last_output)))
+            for candidate, (tag, data) in enumerate(point.get("candidates", [(point["tag"],
+                                                                             point["data"])])):
+                records.append((RECORD_RESULT, tag, candidate, data))
+        if end is None:
+            end = self.deadline() if points else self.last_cycle()
+        records.append((RECORD_END, 0, 0, (self.quiet() << 32) | end))
+        self.records = records
+        return records
+
+    def extra_records(self):
+        return []
+
+    def write(self):
+        path = HERE / f"{self.name}.memh"
+        lines = [f"// Generated by tests/cases/make_cases.py with model/kinross_model.py; do not edit",
+                 f"// {self.name}: {len(self.points)} results"]
+        for kind, small, aux, value in self.records:
+            lines.append(f"{kind:02x}{small:02x}{aux:04x}{value & ((1 << 64) - 1):016x}")
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+def periodic(segment, first_block, gaps, count):
+    """Strobes from first_block, the first gap after the first strobe, then the second."""
+    block = first_block
+    segment.strobe_at(block)
+    for index in range(1, count):
+        block += gaps[0] if index == 1 else gaps[1]
+        segment.strobe_at(block)
+
+
+def spacing_blocks(point_length, pending):
+    """Shortest strobe spacing at which every point completes, in CIC blocks."""
+    outputs = point_length + 2 + (GROUPS if pending else 0)
+    return 4 * outputs
+
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+def workload():
+    continuous = Segment("workload_continuous",
+                         {"instance_id": 2, "point_length": 63},
+                         pulse=(4000, 40), adc=(ADC_XORSHIFT, 0x1234ABCD))
+    for index in range(10):
+        continuous.strobe_at(32 + 256 * index)
+    continuous.solve()
+
+    windowed = Segment("workload_windowed",
+                       {"instance_id": 2, "point_length": 63, "windowed": 1, "gate_delay": 7,
+                        "gate_width": 200},
+                       kept_bank=continuous.coefficients, adc=(ADC_XORSHIFT, 0x0BADF00D))
+    windowed.triggers = [TRIGGER_CYCLE + 640 * index for index in range(22)]
+    for index in range(6):
+        windowed.strobe_at(16 + 256 * index)
+    windowed.solve(tag_base=len(continuous.points))
+
+    # One gated sample per point, with the test word coding its capture cycle
+    latency = Segment("workload_latency",
+                      {"instance_id": 2, "point_length": 63, "windowed": 1, "gate_width": 1,
+                       "nco_frequency": 0},
+                      kept_bank=continuous.coefficients, adc=(ADC_CYCLE_CODE, 4096))
+    codes = []
+    for index in range(3):
+        block = 256 * (index + 1)
+        latency.strobe_at(block)
+        capture = latency.restart + (block + 8) * latency.ratio + 2 * index + 1
+        latency.triggers.append(capture - DELAY)
+        codes.append(capture & 0xFF)
+    assert len(set(codes)) == len(codes) and 0 not in codes
+    latency.solve(tag_base=len(continuous.points) + len(windowed.points))
+    assert len(latency.points) == 3
+    return [continuous, windowed, latency]
+
+
+def chain():
+    segment = Segment("chain_results", {"instance_id": 1}, pulse=(1152, 100),
+                      adc=(ADC_XORSHIFT, 0x00C0FFEE))
+    periodic(segment, 16, (spacing_blocks(0, True), spacing_blocks(0, False)), 150)
+    segment.solve()
+    return [segment]
+
+
+def strobes():
+    segments = []
+    tag_base = 0
+
+    plain0 = Segment("strobes_pl0", {"instance_id": 1, "point_length": 0},
+                     pulse=(1152, 100), adc=(ADC_XORSHIFT, 0x13579BDF))
+    periodic(plain0, 16, (spacing_blocks(0, True), spacing_blocks(0, False)), 16)
+    segments.append(plain0)
+
+    plain3 = Segment("strobes_pl3", {"instance_id": 1, "point_length": 3},
+                     kept_bank=None, adc=(ADC_XORSHIFT, 0x2468ACE0))
+    periodic(plain3, 32, (spacing_blocks(3, True), spacing_blocks(3, False)), 12)
+    segments.append(plain3)
+
+    pending0 = Segment("strobes_pl0_pending", {"instance_id": 1, "point_length": 0},
+                       pulse=(2600, 20), adc=(ADC_XORSHIFT, 0x31415927))
+    periodic(pending0, 17, (spacing_blocks(0, True), spacing_blocks(0, True)), 8)
+    segments.append(pending0)
+
+    pending3 = Segment("strobes_pl3_pending", {"instance_id": 1, "point_length": 3,
+                                               "strobe_delay": 2},
+                       pulse=(3000, 60), adc=(ADC_XORSHIFT, 0x27182818))
+    periodic(pending3, 23, (spacing_blocks(3, True), spacing_blocks(3, True)), 6)
+    segments.append(pending3)
+
+    nan = Segment("strobes_nan", {"instance_id": 1, "point_length": 3},
+                  kept_bank=None, adc=(ADC_ZERO_REFERENCE, 0x600DCAFE))
+    periodic(nan, 16, (spacing_blocks(3, True), spacing_blocks(3, False)), 3)
+    segments.append(nan)
+
+    active = None
+    for segment in segments:
+        if segment.kept_bank is None and segment.pulse is None:
+            segment.kept_bank = active
+        segment.solve(tag_base=tag_base)
+        active = segment.coefficients
+        tag_base += len(segment.points)
+    assert all(point["data"] == (model.QUIET_NAN << 32 | model.QUIET_NAN) for point in nan.points)
+    return segments
+
+
+class SwapSegment(Segment):
+    """Pulse-parameter writes swept across the passes that swap banks."""
+
+    SWEEP = 12
+    PERIOD_BLOCKS = 2304
+
+    def build(self):
+        self.pulses = []
+        parameters = [(800 + 211 * index, (200, 100, 50, 20)[index % 4])
+                      for index in range(self.SWEEP + 2)]
+        self.parameters = parameters
+        self.coefficient_sets = [model.generate_coefficients(period, duty, 64)
+                                 for period, duty in parameters]
+        assert all(coefficients is not None for coefficients in self.coefficient_sets)
+        self.stamps = []
+        for index in range(self.SWEEP + 2):
+            self.stamps.append(self.strobe_at(64 + self.PERIOD_BLOCKS * index))
+        # The first new bank lands well after pass 0 takes bank 0
+        self.first_write = self.stamps[0] + 1000
+
+    def banks(self, taken_through):
+        """Bank events in which writes after iteration `taken_through` cancel the swap."""
+        events = [(self.coefficient_sets[0], 0)]
+        for index in range(1, self.SWEEP + 2):
+            pending_from = self.stamps[index] - 64
+            if index <= taken_through or index == self.SWEEP + 1:
+                events.append((self.coefficient_sets[index], pending_from))
+            else:
+                events.append((self.coefficient_sets[index], pending_from, self.stamps[index] + 1))
+        return events
+
+    def solve_all(self):
+        cycles = self.last_cycle() + 1
+        self.pulse = self.parameters[0]
+        runs = [Segment.solve(self, cycles=cycles, banks=self.banks(taken))
+                for taken in range(self.SWEEP + 1)]
+        self.swaps = self.result["swaps"]
+        everything = runs[-1]
+        assert len(everything) == self.SWEEP + 2
+        points = []
+        for index, point in enumerate(everything):
+            if 1 <= index <= self.SWEEP:
+                candidates = []
+                for active in range(index + 1):
+                    chosen = runs[active][index]
+                    assert chosen["bank"] == active, (index, active, chosen["bank"])
+                    candidates.append((chosen["tag"], chosen["data"]))
+                assert len({data for _, data in candidates}) == len(candidates)
+                points.append(dict(point, candidates=candidates))
+            else:
+                points.append(point)
+        self.points = points
+
+        receiver = model.Receiver(self.config, lanes=LANES)
+        self.estimates = []
+        for stamp in self.stamps:
+            block = (stamp - self.restart) // self.ratio
+            number = -(-(-(-block // 4)) // GROUPS)
+            self.estimates.append(receiver.pass_cycle(number, self.restart))
+        taken = {swap["pass"]: swap["cycle"] for swap in self.swaps}
+        assert sorted(taken.values()) == self.estimates
+
+    def extra_records(self):
+        records = [(RECORD_PULSE, 0, 0, (self.first_write << 32)
+                    | (self.parameters[1][0] << 16) | self.parameters[1][1])]
+        for index in range(1, self.SWEEP + 1):
+            period, duty = self.parameters[index + 1]
+            records.append((RECORD_PULSE, 0, index,
+                            (self.estimates[index] << 32) | (period << 16) | duty))
+        return records
+
+
+def swap():
+    segment = SwapSegment("swap_sweep", {"instance_id": 3, "point_length": 3},
+                          adc=(ADC_XORSHIFT, 0x5EED5EED))
+    segment.build()
+    segment.solve_all()
+    return [segment]
+
+
+def drops():
+    segment = Segment("drops", {"instance_id": 0, "point_length": 0}, pulse=(1500, 150),
+                      adc=(ADC_XORSHIFT, 0x0D0D0D0D))
+    first_phase = 300
+    periodic(segment, 16, (spacing_blocks(0, True), spacing_blocks(0, False)), first_phase)
+    last_block = (segment.strobes[-1] + DELAY - segment.restart) // segment.ratio
+    release = segment.block_end_cycle(last_block + 8) + 3000
+    second_block = (release + 1500 - segment.restart) // segment.ratio
+    second_block -= second_block % (4 * GROUPS)
+    for index in range(20):
+        segment.strobe_at(second_block + spacing_blocks(0, False) * index)
+    points = segment.solve()
+    assert len(points) == first_phase + 20
+    for index, point in enumerate(points):
+        delivered = index if index < first_phase else 256 + index - first_phase
+        point["tag"] = (point["tag"] & 0xC0) | (delivered & 63)
+    segment.marks = [(MARK_RELEASE, release), (MARK_SECOND_PHASE, first_phase)]
+    return [segment]
+
+
+def ratio4096():
+    segment = Segment("ratio4096", {"instance_id": 1, "cic_ratio": 4096, "cic_shift": 60,
+                                    "fir2_length": 250, "point_length": 3,
+                                    "fir1": FIR1_NARROW, "nco_frequency": 5000},
+                      pulse=(25700, 200), adc=(ADC_CYCLE_CODE, 0xB000))
+    segment.strobe_at(0)
+    segment.strobe_at(16, within=1234)
+    segment.solve()
+    assert [point["start"] for point in segment.points] == [0, 4]
+    return [segment]
+
+
+def long_point():
+    segment = Segment("long_point", {"instance_id": 2, "point_length": 65535},
+                      pulse=(2048, 128), adc=(ADC_XORSHIFT, 0xFEEDBEEF))
+    segment.strobe_at(0)
+    segment.solve()
+    assert segment.points[0]["length"] == 65536
+    return [segment]
+
+
+def traffic_resets():
+    config = {"instance_id": 2, "point_length": 15}
+    gap = 80
+
+    with_config = Segment("traffic_config_reset", config, pulse=(1800, 70),
+                          adc=(ADC_XORSHIFT, 0xACE0FBA5))
+    periodic(with_config, 16, (gap, gap), 12)
+    with_config.resets = [(RESET_CONFIG, with_config.block_end_cycle(16 + 5 * gap + 30))]
+    with_config.solve()
+
+    with_sample = Segment("traffic_sample_reset", config, kept_bank=with_config.coefficients,
+                          adc=(ADC_XORSHIFT, 0x5A5A1234))
+    periodic(with_sample, 16, (gap, gap), 7)
+    late_block = 16 + 6 * gap + 304
+    with_sample.strobe_at(late_block)
+    reset = with_sample.block_end_cycle(late_block + 30)
+    with_sample.resets = [(RESET_SAMPLE, reset)]
+    with_sample.solve(tag_base=len(with_config.points))
+    kept = [point for point in with_sample.points if point["block"] < late_block]
+    assert len(kept) == 7
+    with_sample.points = kept
+    with_sample.cut = reset
+
+    after = Segment("traffic_after_reset", config, pulse=(1800, 70),
+                    adc=(ADC_XORSHIFT, 0x77777777))
+    periodic(after, 16, (gap, gap), 5)
+    after.solve(tag_base=0)
+    return [with_config, with_sample, after]
+
+
+def resets():
+    segment = Segment("resets_after", {"instance_id": 3, "point_length": 7}, pulse=(1300, 90),
+                      adc=(ADC_XORSHIFT, 0x9E3779B9))
+    periodic(segment, 16, (spacing_blocks(7, True), spacing_blocks(7, False)), 5)
+    segment.solve()
+    return [segment]
+
+
+RUNS = {
+    "workload":       workload,
+    "chain":          chain,
+    "strobes":        strobes,
+    "swap":           swap,
+    "drops":          drops,
+    "ratio4096":      ratio4096,
+    "long_point":     long_point,
+    "traffic_resets": traffic_resets,
+    "resets":         resets,
+}
+
+
+def main(arguments):
+    selected = arguments or list(RUNS)
+    for name in selected:
+        for segment in RUNS[name]():
+            segment.emit(end=segment.cut)
+            path = segment.write()
+            print(f"{path.relative_to(ROOT)}: {len(segment.points)} results")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
