@@ -80,7 +80,8 @@
       "+test=swap",
       "+test=drops",
       "+test=ratio4096",
-      "+test=long_point"
+      "+test=long_point",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,6 +101,8 @@ package kinross_bench_pkg;
 
     localparam int MARK_RELEASE      = 1;
     localparam int MARK_SECOND_PHASE = 2;
+    localparam int MARK_DISARM       = 3;
+    localparam int MARK_ABORTS       = 4;
 
     localparam int CASE_CAPACITY = 4096;
 

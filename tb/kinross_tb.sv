@@ -812,6 +812,9 @@ module kinross_tb;
         wait_cycles(20);
         expect_register(ABORT_COUNT, 1, "strobe during a point");
         expect_status_bit(POINT_ACTIVE, 1'b1, "strobe during a point");
+        write_register(DROP_COUNT, 32'h0000_0000);
+        write_register(GATE_WIDTH, 32'h0000_0005);
+        expect_register(ABORT_COUNT, 1, "ABORT_COUNT after other writes");
         write_register(ABORT_COUNT, 32'h0000_1234);
         expect_register(ABORT_COUNT, 0, "write clears ABORT_COUNT");
         read_status(status_before);
@@ -1019,6 +1022,9 @@ module kinross_tb;
                 reset_episode(KIND_BOTH, write, position);
         end
         pin_noise = 1'b0;
+        if (master.resets_during_ack == 0)
+            bench_fail("resets: no config reset was asserted while config_ack was high");
+        $display("NOTE %0d config resets asserted while config_ack was high", master.resets_during_ack);
         check_reset_values("after the reset sweep");
         drain_chain();
         run_segment("resets_after");
@@ -1120,6 +1126,33 @@ module kinross_tb;
         chain.ready_percent = 85;
         run_segment("traffic_after_reset");
         drain_chain();
+
+        run_rearm();
+    endtask
+
+    // ========================================================================
+    // Run: disarm in mid-point and arm again at once
+    // ========================================================================
+
+    task automatic run_rearm();
+        longint disarm_cycle;
+        chain.source_percent = 30;
+        chain.ready_percent = 90;
+        chain.ready_burst = 3;
+        load_case("rearm_before");
+        if (!marks.exists(MARK_DISARM))
+            bench_fail({segment_name, ": no disarm cycle in the case"});
+        disarm_cycle = marks[MARK_DISARM];
+        configure_segment();
+        start_segment();
+        expect_results(0, point_cycles.size() - 1, disarm_cycle);
+        wait_until_relative(disarm_cycle);
+        write_register(CONTROL, 0);
+        segment_running = 1'b0;
+
+        // Same registers and active bank, so only ARM is written
+        run_segment("rearm_after");
+        drain_chain();
     endtask
 
     // ========================================================================
@@ -1132,6 +1165,13 @@ module kinross_tb;
         run_segment("strobes_pl0_pending");
         run_segment("strobes_pl3_pending");
         run_segment("strobes_nan");
+
+        // Aborts that meet the earlier point's outputs in the pipeline
+        write_register(ABORT_COUNT, 0);
+        run_segment("strobes_queued");
+        if (!marks.exists(MARK_ABORTS))
+            bench_fail("strobes_queued: no abort count in the case");
+        expect_register(ABORT_COUNT, 32'(marks[MARK_ABORTS]), "aborts with a point in the pipeline");
     endtask
 
     // ========================================================================
@@ -1278,6 +1318,10 @@ module kinross_tb;
             bench_fail($sformatf("drops: STATUS 0x%08h after the release", status));
         write_register(STATUS, 32'h0000_8000);
         expect_status_bit(DROPPED, 1'b0, "write 1 clears DROPPED");
+        expect_register(DROP_COUNT, drops, "DROP_COUNT after a STATUS write");
+        write_register(GATE_WIDTH, 32'h0000_0077);
+        write_register(ABORT_COUNT, 32'h0000_0000);
+        expect_register(DROP_COUNT, drops, "DROP_COUNT after other writes");
         write_register(DROP_COUNT, 32'h0000_FFFF);
         expect_register(DROP_COUNT, 0, "write clears DROP_COUNT");
 
@@ -1319,12 +1363,13 @@ module kinross_tb;
             "chain":          watchdog_cycles = 60_000;
             "chain_reset":    watchdog_cycles = 60_000;
             "resets":         watchdog_cycles = 250_000;
-            "traffic_resets": watchdog_cycles = 80_000;
+            "traffic_resets": watchdog_cycles = 100_000;
             "strobes":        watchdog_cycles = 120_000;
             "swap":           watchdog_cycles = 330_000;
             "drops":          watchdog_cycles = 80_000;
             "ratio4096":      watchdog_cycles = 260_000;
             "long_point":     watchdog_cycles = 2_300_000;
+            "rounding":       watchdog_cycles = 60_000;
             default:          bench_fail({"unknown test ", test_name});
         endcase
         fork
@@ -1348,6 +1393,10 @@ module kinross_tb;
             "drops":          run_drops();
             "ratio4096":      run_segment("ratio4096");
             "long_point":     run_segment("long_point");
+            "rounding": begin
+                run_segment("saturation");
+                run_segment("ratio_ties");
+            end
             default: ;
         endcase
         drain_chain();

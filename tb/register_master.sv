@@ -61,6 +61,29 @@ module register_master
         end
     end
 
+    // config_rst_n clears config_ack and config_rdata without waiting for an
+    // edge, so both must be low half a nanosecond after it falls.
+    realtime ack_rise_time = -1.0;
+    realtime ack_fall_time = -1.0;
+    int      resets_during_ack = 0;
+
+    always @(posedge config_ack) ack_rise_time = $realtime;
+    always @(negedge config_ack) ack_fall_time = $realtime;
+
+    always @(negedge config_rst_n) begin
+        realtime asserted;
+        asserted = $realtime;
+        if (enabled) begin
+            #(0.5);
+            if (config_ack !== 1'b0 || config_rdata !== '0)
+                bench_fail($sformatf("register port: config_ack %b, config_rdata 0x%08h 0.5 ns after config_rst_n fell",
+                                     config_ack, config_rdata));
+            if (ack_rise_time >= 0.0 && ack_rise_time < asserted
+                && (ack_fall_time < ack_rise_time || ack_fall_time >= asserted))
+                resets_during_ack++;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Accesses
     // ------------------------------------------------------------------------

@@ -40,6 +40,8 @@ RESET_CONFIG    = 2
 
 MARK_RELEASE      = 1
 MARK_SECOND_PHASE = 2
+MARK_DISARM       = 3
+MARK_ABORTS       = 4
 
 REGISTER = {
     "control":        0x000,
@@ -96,6 +98,7 @@ def lowpass(taps, cutoff, total=1 << 17):
 
 FIR1_LOWPASS = lowpass(L1, 0.21)
 FIR1_NARROW  = lowpass(L1, 0.12)
+FIR1_GAIN2   = lowpass(L1, 0.21, total=1 << 18)
 
 
 def adc_arrays(mode, value, count):
@@ -228,16 +231,8 @@ class Segment:
     def emit(self, points=None, end=None):
         """Write the segment's records, every point given, or `points`."""
         points = self.points if points is None else points
-        records = []
-        for address, data in self.register_writes():
-            records.append((RECORD_WRITE, 0, address, data))
-        if self.pulse is not None:
-            records.append((RECORD_WRITE, 0, REGISTER["pulse_period"], self.pulse[0]))
-            records.append((RECORD_WRITE, 0, REGISTER["pulse_duty"], self.pulse[1]))
-            records.append((RECORD_PENDING, 0, 0, 0))
+        records = self.configuration_records()
         windowed = self.config["windowed"] << 1
-        if windowed:
-            records.append((RECORD_WRITE, 0, REGISTER["control"], windowed))
         records.append((RECORD_ARM, 0, 0, windowed | 1))
         mode, value = self.adc
         records.append((RECORD_ADC, mode, 0, value))
@@ -264,6 +259,19 @@ class Segment:
 
     def extra_records(self):
         return []
+
+    def configuration_records(self):
+        records = []
+        for address, data in self.register_writes():
+            records.append((RECORD_WRITE, 0, address, data))
+        if self.pulse is not None:
+            records.append((RECORD_WRITE, 0, REGISTER["pulse_period"], self.pulse[0]))
+            records.append((RECORD_WRITE, 0, REGISTER["pulse_duty"], self.pulse[1]))
+            records.append((RECORD_PENDING, 0, 0, 0))
+        windowed = self.config["windowed"] << 1
+        if windowed:
+            records.append((RECORD_WRITE, 0, REGISTER["control"], windowed))
+        return records
 
     def write(self):
         path = HERE / f"{self.name}.memh"
@@ -367,6 +375,22 @@ def strobes():
     periodic(nan, 16, (spacing_blocks(3, True), spacing_blocks(3, False)), 3)
     segments.append(nan)
 
+    # A strobe just after a point's last block, then one inside the new point,
+    # so that the abort meets the earlier point's outputs still in the pipeline
+    queued = Segment("strobes_queued", {"instance_id": 1, "point_length": 3},
+                     kept_bank=None, adc=(ADC_XORSHIFT, 0x0F1E2D3C))
+    block = 32
+    queued.strobe_at(block)
+    block += 2 * spacing_blocks(3, False)
+    for index in range(8):
+        queued.strobe_at(block, within=index)
+        last_block = 4 * (-(-block // 4) + 3)
+        later = last_block + 1 + index % 3
+        queued.strobe_at(later, within=(5 * index) % 8)
+        block = later + 1 + index % 4
+    queued.strobe_at(block)
+    segments.append(queued)
+
     active = None
     for segment in segments:
         if segment.kept_bank is None and segment.pulse is None:
@@ -375,6 +399,8 @@ def strobes():
         active = segment.coefficients
         tag_base += len(segment.points)
     assert all(point["data"] == (model.QUIET_NAN << 32 | model.QUIET_NAN) for point in nan.points)
+    assert len(queued.points) == 10 and queued.result["aborts"] == 8
+    queued.marks = [(MARK_ABORTS, queued.result["aborts"])]
     return segments
 
 
@@ -526,7 +552,7 @@ def traffic_resets():
                     adc=(ADC_XORSHIFT, 0x77777777))
     periodic(after, 16, (gap, gap), 5)
     after.solve(tag_base=0)
-    return [with_config, with_sample, after]
+    return [with_config, with_sample, after] + rearm(len(after.points))
 
 
 def resets():
@@ -535,6 +561,80 @@ def resets():
     periodic(segment, 16, (spacing_blocks(7, True), spacing_blocks(7, False)), 5)
     segment.solve()
     return [segment]
+
+
+def significant_bits(value):
+    """Bits from the highest one to the lowest one of |value|."""
+    value = abs(value)
+    return value.bit_length() - (value & -value).bit_length() + 1 if value else 0
+
+
+def rounding():
+    # A constant reference at full scale and an NCO that turns once in 4,096
+    # samples, with FIR1 at a DC gain of two, drive the reference Q channel
+    # into negative saturation for a third of each turn. The two-tap FIR2
+    # of P = 512 passes a one-step change of a FIR1 output to the result.
+    segment = Segment("saturation", {"instance_id": 0, "point_length": 0,
+                                     "nco_frequency": 1 << 20, "fir1": FIR1_GAIN2},
+                      pulse=(512, 200), adc=(ADC_CYCLE_CODE, 0x7FFF))
+    block = 16
+    segment.strobe_at(block)
+    block += spacing_blocks(0, True) + 4
+    while block < 1100:
+        segment.strobe_at(block)
+        block += spacing_blocks(0, False)
+    segment.solve()
+    y1_reference_q = [sample[1] for sample in segment.result["y1"]]
+    low = sum(1 for m, value in enumerate(y1_reference_q) if value == model.SAMPLE_MINIMUM and m % 4 == 1)
+    high = sum(1 for value in y1_reference_q if value == model.SAMPLE_MAXIMUM)
+    assert low >= 40 and high >= 100, (low, high)
+
+    # At NCO_FREQUENCY 0 a reference word of 128 mixes to I = 32766 and
+    # Q = 0, and FIR1 with a DC sum of 2^18 + 16 turns that into exactly
+    # 2^16. A point of eight outputs then has A = 2^19, and the test
+    # channel's sawtooth repeats every eight outputs with a 25-bit odd sum,
+    # so every real part is an exact FP32 tie.
+    tie_fir1 = list(FIR1_GAIN2)
+    tie_fir1[0] += 16
+    ties = Segment("ratio_ties", {"instance_id": 0, "point_length": 7, "nco_frequency": 0,
+                                  "fir1": tie_fir1},
+                   kept_bank=segment.coefficients, adc=(ADC_CYCLE_CODE, 128))
+    periodic(ties, 96, (spacing_blocks(7, False), spacing_blocks(7, False)), 6)
+    ties.solve(tag_base=len(segment.points))
+    assert len(ties.points) == 6
+    for point in ties.points:
+        assert point["a_sum"] == (1 << 19, 0), point["a_sum"]
+        assert significant_bits(point["b_sum"][0]) == 25, point["b_sum"]
+    return [segment, ties]
+
+
+class ArmOnlySegment(Segment):
+    """A segment that keeps every register of the one before and only arms."""
+
+    def configuration_records(self):
+        return []
+
+
+def rearm(tag_base):
+    config = {"instance_id": 3, "point_length": 15}
+    before = Segment("rearm_before", config, pulse=(1700, 80), adc=(ADC_XORSHIFT, 0x2B7E1516))
+    periodic(before, 16, (spacing_blocks(15, True), spacing_blocks(15, False)), 3)
+    late_block = 400
+    before.strobe_at(late_block)
+    disarm = before.block_end_cycle(late_block + 40)
+    before.solve(tag_base=tag_base)
+    kept = [point for point in before.points if point["block"] < late_block]
+    assert len(kept) == 3
+    assert before.block_end_cycle(4 * (kept[-1]["start"] + kept[-1]["length"] - 1)) + 1500 < disarm
+    before.points = kept
+    before.marks = [(MARK_DISARM, disarm)]
+    before.cut = disarm
+
+    after = ArmOnlySegment("rearm_after", config, kept_bank=before.coefficients,
+                           adc=(ADC_XORSHIFT, 0x3C6EF372))
+    periodic(after, 16, (spacing_blocks(15, False), spacing_blocks(15, False)), 3)
+    after.solve(tag_base=tag_base + len(kept))
+    return [before, after]
 
 
 RUNS = {
@@ -547,6 +647,7 @@ RUNS = {
     "long_point":     long_point,
     "traffic_resets": traffic_resets,
     "resets":         resets,
+    "rounding":       rounding,
 }
 
 
