@@ -41,7 +41,7 @@ testbench description).
        without a register. A two-entry buffer behind chain_in lets
        chain_in_ready stay a register, one cycle behind.
      - bench run ``test=chain`` (random ready gaps and chain_in traffic,
-       every word scoreboarded)
+       every word scoreboarded) and the column simulation
    * - 2
      - A write whose request has reached the sample side when config_rst_n
        falls is performed with cleared address and data. A read whose
@@ -50,7 +50,8 @@ testbench description).
      - Held address, data, write flag and read data have no reset. Only the
        request and acknowledge levels are cleared. The interface
        specification gives the outcome for each handshake cycle.
-     - bench runs ``test=resets`` and ``test=reset_handshake``
+     - bench runs ``test=resets`` (each reset in every cycle of a write
+       and a read) and ``test=traffic_resets``
    * - 3
      - An asynchronously asserted reset can drop chain_out_valid,
        chain_in_ready, trigger_out or strobe_out between clock edges, which a
@@ -59,8 +60,8 @@ testbench description).
      - The whole sample domain takes a reset synchronized on both edges, so
        every register changes only at a clock edge. sample_clk runs during
        reset.
-     - bench run ``test=reset_edges`` (reset at random offsets within the
-       cycle, assertions on the outputs)
+     - bench run ``test=chain_reset`` (reset at random offsets within the
+       cycle, with checks that the outputs change only at clock edges)
    * - 4
      - A FIR2 pass streamed back to back at R = 8 leaves each group without
        FIR1 slots for 64 cycles, and holding the waiting CIC outputs takes
@@ -78,7 +79,8 @@ testbench description).
      - moderate
      - GATE_DELAY applies in both modes and restart happens at the first
        delayed trigger. The chip sets GATE_DELAY to a base value plus 3 - k.
-     - FIGURE trigger_gate_cycles in ``test=workload``
+     - FIGURE trigger_gate_cycles in ``test=workload``, and the column
+       simulation
    * - 6
      - With field g at bits 18g to 18g + 17, groups 2 and 3 read their
        coefficients from the low SRAM up to 2.7 mm away.
@@ -92,7 +94,8 @@ testbench description).
      - A point without a pending bank starts at the first FIR2 output whose
        inputs reach the strobe's block. The specification gives the shortest
        strobe spacing at which every point completes.
-     - bench run ``test=points``
+     - bench run ``test=strobes`` (lengths 1 and 4 at the shortest
+       spacing, with and without a pending bank)
    * - 8
      - A pulse-parameter write in the cycle in which a pass takes the pending
        bank restarted the generator on the bank just made active.
@@ -106,7 +109,7 @@ testbench description).
      - moderate
      - The tag counts delivered results. Drops go to a saturating counter and
        a sticky status bit.
-     - bench run ``test=overflow``
+     - bench run ``test=drops``
    * - 10
      - The early SRAM clock alone cannot meet the SRAM input hold of 1.03 ns
        at the slow corner.
@@ -151,21 +154,22 @@ The cases below came from a second reading of the plan.
      - STROBE_DELAY delays the strobe inside the instance, set to 3 - k by
        the chip. The strobe is stamped with a CIC block, the same in every
        instance.
-     - bench run ``test=points`` (stamp alignment)
+     - column simulation (four instances give bit-identical results from
+       the same ADC words)
    * - 14
      - The outputs of a pass come a few cycles apart, so two points of
        length 1 could reach the ratio unit four cycles apart.
      - moderate
      - The outputs of a pass wait in a G-entry buffer and are released one
        every 4R cycles.
-     - bench run ``test=points`` (strobes at the shortest spacing)
+     - bench run ``test=strobes`` (strobes at the shortest spacing)
    * - 15
      - With an asynchronous reset on the logic behind the chain's pin
        registers, a partly cleared result could leave as valid.
      - serious
      - The whole sample domain uses the reset synchronized on both edges
        (finding 3).
-     - bench run ``test=reset_edges``
+     - bench run ``test=chain_reset``
    * - 16
      - A pulse-parameter write between a strobe and its pass left open
        whether the point used the old or new bank.
@@ -179,7 +183,7 @@ The cases below came from a second reading of the plan.
      - moderate
      - The config side holds config_ack until config_req falls and issues no
        new request until then.
-     - bench run ``test=reset_handshake``
+     - bench run ``test=resets``
    * - 18
      - Horizontal Metal5 straps over the core, joined to the Metal1 rails that
        run under them, fill Metal2 to Metal4 with via stacks along each strap
