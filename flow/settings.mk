@@ -81,3 +81,80 @@ export PLACE_DENSITY      = 0.68
 export PLACE_TIMING       = 1
 export LAYOUT_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
                             sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_antennanp
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk and spine stages of sample_clk, and the leaves of every tree
+export CTS_SPINE_CELL     = sg13g2_buf_16
+export CTS_TRUNK_STAGES   = 4
+export CTS_CLUSTER_SIZE   = 8
+export CTS_MAX_SKEW       = 0.15
+
+# SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns). Each
+# chain is launched by CTS_SRAM_CELL beside a tree net within
+# CTS_SRAM_REACH (um) of the pin, takes step cells at the pin and ends in
+# one of CTS_SRAM_SIZES. CTS_SRAM_DELAY (ns) is the first guess of a new
+# chain's delay.
+export CTS_SRAM_EARLY     = 0.35
+export CTS_SRAM_REACH     = 600
+export CTS_SRAM_CELL      = sg13g2_buf_8
+export CTS_SRAM_STEP_CELL = sg13g2_buf_2
+export CTS_SRAM_SIZES     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SRAM_DELAY     = 0.15
+
+export CTS_SETUP_MARGIN   = 0.10
+export CTS_HOLD_MARGIN    = 0.10
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Capacity kept back per layer, most where the pins crowd Metal2
+export GRT_ADJUST_METAL2  = 0.65
+export GRT_ADJUST_METAL3  = 0.50
+export GRT_ADJUST_UPPER   = 0.15
+export GRT_ITERATIONS     = 50
+
+# Register mean (ns, slow corner, on the global routes) that the quarters
+# are trimmed to. Sign-off's slow corner, with maximum RC, reads the
+# routed tree about 0.16 ns later.
+export GRT_CLOCK_AIM      = 2.42
+export GRT_QUARTER_STEP   = 0.06
+export GRT_QUARTER_FIRST  = sg13g2_buf_16 sg13g2_buf_8
+export GRT_QUARTER_LAST   = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+
+export GRT_SETUP_MARGIN   = 0.05
+export GRT_HOLD_MARGIN    = 0.08
+export GRT_MIN_SLACK      = -0.05
+export ANTENNA_CELL       = sg13g2_antennanp
+export ANTENNA_MARGIN     = 10
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+export DRT_END_ITERATION  = 64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+export FILL_CELLS         = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_FILES          = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                            $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+# ============================================================================
+# Clock check
+# ============================================================================
+
+# Insertion delay (ns, at the slow corner) over every sink, skew (ns, at
+# every corner and in both modes) and the SRAM lead (ns, slow corner)
+export CLOCK_STAGE       ?= 6_final
+export CLOCK_INSERTION   ?= 2.2 2.7
+export CLOCK_SKEW        ?= 0.6
+export CLOCK_SRAM_EARLY  ?= 0.3 0.4
+
+# Scale on extracted R and C at each corner, as sign-off's corners take them
+export CLOCK_RC_FACTOR   ?= slow 1.11 fast 0.89
