@@ -5,18 +5,24 @@
 
 include flow/Makefile.flow
 include flow/Makefile.checks
+include flow/Makefile.views
 
 PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
 SIGNOFF_DIR     = build/signoff
 
-.PHONY: test model-test unit-test column four-state bench-signoff early signoff clean
+.PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-test: model-test unit-test column four-state bench-signoff place check-floorplan early eqcheck
+TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early eqcheck
+
+test: $(TEST_TARGETS)
+
+test-targets:
+	@echo $(TEST_TARGETS)
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -44,8 +50,13 @@ bench-signoff:
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan
+	$(MAKE) check_clocks
+	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v
+	bash tests/scan/run.sh --expect-fail $(BUILD_DIR)/6_final.v
+	$(MAKE) views check-views
 
 clean:
 	rm -rf build/kinross build/signoff build/unit build/column build/four_state build/bench

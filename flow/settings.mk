@@ -39,8 +39,9 @@ export DONT_USE_CELLS     = sg13g2_lgcp_1 sg13g2_sighold \
 # ============================================================================
 
 # CORE_SIZE (width and height in um) freezes the outline, else it follows
-# the netlist at CORE_UTILIZATION.
-export CORE_SIZE          =
+# the netlist at CORE_UTILIZATION. Frozen with the RTL at the size that the
+# first synthesis gave at 62%: 295 rows of 9,270 sites.
+export CORE_SIZE          = 4449.60 1115.10
 export CORE_UTILIZATION   = 0.62
 export CORE_ASPECT_RATIO  = 4.0
 export CORE_MARGIN_X      = 7.68

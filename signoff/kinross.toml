@@ -38,6 +38,17 @@ name = "shift"
 sdc  = ["constraints/kinross.sdc"]
 
 # ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rule sets are left out, as a release run of a block over
+# 10,000 cells leaves them out: single-threaded, they take over two hours on
+# this layout. Five of their six parts ran on a trial routed layout (run 05)
+# and found nothing; the sixth had not ended after 100 minutes.
+[decks]
+extra_rules = false
+
+# ============================================================================
 # Scan
 # ============================================================================
 
