@@ -581,3 +581,24 @@ held_wdata
 acknowledge         1           register_file, register_port   acknowledge level (sample_clk flop)
 read_data           32          register_file, register_port   held read data, qualified by acknowledge
 ==================  ==========  =============================  ==============================================
+
+11 RTL freeze
+=============
+
+The RTL is frozen at the commit that this section was added in. Later RTL
+changes need a reason from a report, a review finding or a failing test.
+The freeze fixes the outline below, which the first synthesis gave at the
+62% starting utilization (2,310,012 um2 of cells and 766,107 um2 of SRAM
+over 4.961 mm2) on a 4:1 strip.
+
+========  ========================  ==========================
+Outline   Width x height (um)       Note
+========  ========================  ==========================
+core      4449.60 x 1115.10         295 rows of 9,270 sites
+die       4464.96 x 1130.22         7.68 um and 7.56 um margins
+========  ========================  ==========================
+
+The strip is 0.3 mm longer than the plan's first estimate of 4.15 mm by
+1.04 mm, because the cells came to 2.31 mm2 rather than 1.9 mm2. The SRAM
+rows keep their planned x positions, and the extra length goes to the
+back-end zone.
