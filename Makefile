@@ -11,13 +11,15 @@ PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
 SIGNOFF_DIR     = build/signoff
 
+.PHONY: check-route eqcheck-routed scan
 .PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early eqcheck
+TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early \
+               final check-route eqcheck-routed scan
 
 test: $(TEST_TARGETS)
 
@@ -41,6 +43,21 @@ four-state:
 	bash tests/four_state/run.sh --expect-fail
 
 # ============================================================================
+# Routed layout
+# ============================================================================
+
+check-route: $(BUILD_DIR)/6_final.odb
+	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt \
+	    --drc $(REPORT_DIR)/5_2_drt_drc.rpt
+
+eqcheck-routed: $(BUILD_DIR)/6_final.odb
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD_DIR)/6_final.v
+
+scan: $(BUILD_DIR)/6_final.odb
+	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v
+	bash tests/scan/run.sh --expect-fail $(BUILD_DIR)/6_final.v
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -54,8 +71,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan
 	$(MAKE) check_clocks
-	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v
-	bash tests/scan/run.sh --expect-fail $(BUILD_DIR)/6_final.v
+	$(MAKE) scan
 	$(MAKE) views check-views
 
 clean:
