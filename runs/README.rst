@@ -11,10 +11,13 @@ Kinross-PRD runs
 ======
 
 Each run of the flow that decided something is listed below, with a record
-of its own. Timing is at the slow corner (1.08 V, 125 C) with the 5% derate
-and 0.25 ns of setup uncertainty, in the functional mode. Slack before the
-clock tree is taken with ideal clocks. Area is standard-cell area without
-the 766,107 um2 of SRAM.
+of its own. Setup is at the slow corner (1.08 V, 125 C) with the 5% derate
+and 0.25 ns of setup uncertainty, in the functional mode, and hold is the
+worst over both modes and corners. Slack before the clock tree is taken with
+ideal clocks, and the flow's own extraction is used unless sign-off is
+named. Area is standard-cell area without fill and without the 766,107 um2
+of SRAM. "Before bd85fde" marks runs of the layout scripts while they were
+written, which that commit holds in their final form.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +41,48 @@ the 766,107 um2 of SRAM.
      - 30 (estimate)
      - not run
      - 2,775,689
+   * - 02
+     - 9efa7e6
+     - clock tree (scratch)
+     - -2.20
+     - -20.2
+     - -0.52
+     - not routed
+     - not run
+     - not recorded
+   * - 03
+     - before bd85fde
+     - detailed route
+     - +0.67
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 2,868,881
+   * - 04
+     - before bd85fde
+     - detailed route
+     - +0.62 (sign-off +0.143)
+     - 0
+     - +0.09 (sign-off +0.052)
+     - 0
+     - 0
+     - 2,873,223
+   * - 05
+     - before bd85fde
+     - whole sign-off (trial)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - 06
+     - 6a34133
+     - whole sign-off
+     - +0.424
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 2,878,985
