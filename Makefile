@@ -11,7 +11,7 @@ PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
 SIGNOFF_DIR     = build/signoff
 
-.PHONY: check-route eqcheck-routed scan
+.PHONY: check-route equivalence-routed scan
 .PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff clean
 
 # ============================================================================
@@ -19,7 +19,7 @@ SIGNOFF_DIR     = build/signoff
 # ============================================================================
 
 TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early \
-               final check-route eqcheck-routed scan
+               final check-route equivalence-routed scan
 
 test: $(TEST_TARGETS)
 
@@ -50,8 +50,8 @@ check-route: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt \
 	    --drc $(REPORT_DIR)/5_2_drt_drc.rpt
 
-eqcheck-routed: $(BUILD_DIR)/6_final.odb
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD_DIR)/6_final.v
+equivalence-routed: $(BUILD_DIR)/6_final.odb
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD_DIR)/6_final.v
 
 scan: $(BUILD_DIR)/6_final.odb
 	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v
