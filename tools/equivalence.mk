@@ -3,8 +3,10 @@
 # Equivalence of the flow's last netlist to the RTL
 # ----------------------------------------------------------------------------
 
-# The netlist to prove, the placed one until the flow routes
-EQCHECK_NETLIST ?= $(BUILD_DIR)/3_place.v
+# The netlist to prove, the placed one unless the caller names another.
+# The project's make files use the tool-neutral names below.
+EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/3_place.v
+EQCHECK_NETLIST     ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_WALL_S  ?= 3600
 
 EQCHECK_DIR      = $(BUILD_DIR)/eqcheck
@@ -14,7 +16,9 @@ EQCHECK_CLOCKS   = $(shell python3 -c 'import json; print(" ".join(clock["port"]
 
 export EQCHECK_LIBS EQCHECK_CLOCKS EQCHECK_WALL_S
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+equivalence: eqcheck
 
 eqcheck: $(EQCHECK_NETLIST) $(EQCHECK_INPUTS)/reference.v $(EQCHECK_INPUTS)/stages/ladder.txt \
          tools/eqcheck.sh tools/eqcheck_job.yaml
