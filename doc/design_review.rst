@@ -116,16 +116,16 @@ testbench description).
      - moderate
      - The SRAM clock is taken 0.3 to 0.4 ns early and about 0.3 ns of delay
        cells is budgeted on each written input.
-     - hold slack in sign-off timing on the routed layout (open until the
-       layout is routed)
+     - sign-off timing of run 06: hold met in both modes at every corner,
+       +0.012 ns at worst
    * - 11
      - The block took the whole IR-drop limit, which the chip's TopMetal2 grid
        adds to.
      - moderate
      - The limit stays 3% from the block's TopMetal1 pins. The grid is sized
        for 2%, and the integration notes leave 1% to the chip.
-     - sign-off ir figure on the routed layout (open until the layout is
-       routed)
+     - sign-off ir figure of run 06: 0.05% with ideal feeds on every
+       TopMetal1 strap
    * - 12
      - result_fifo at x = 2.94 mm left a 31 um channel after history_test.
      - minor
@@ -191,5 +191,5 @@ The cases below came from a second reading of the plan.
      - serious
      - The rails climb straight to the TopMetal1 straps. Metal5 carries
        supply over the SRAMs only.
-     - run 01 (global routing without overflow); IR drop on the routed
-       layout (open)
+     - run 01 (global routing without overflow); sign-off ir figure of
+       run 06 (0.05%)
