@@ -6,6 +6,7 @@
 include flow/Makefile.flow
 include flow/Makefile.checks
 include flow/Makefile.views
+include flow/Makefile.abutment
 
 PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
@@ -72,7 +73,9 @@ signoff: final
 	$(MAKE) check-floorplan
 	$(MAKE) check_clocks
 	$(MAKE) scan
-	$(MAKE) views check-views
+	$(MAKE) views
+	$(MAKE) abutment
+	$(MAKE) check-views
 
 clean:
 	rm -rf build/kinross build/signoff build/unit build/column build/four_state build/bench
