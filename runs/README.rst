@@ -86,3 +86,12 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,878,985
+   * - 07
+     - 6a34133
+     - views, two instances
+     - +1.781 (between instances)
+     - 0
+     - +0.350 (between instances)
+     - not applicable
+     - not applicable
+     - not applicable
