@@ -90,3 +90,8 @@ max = 16384
 [[goal]]
 figure = "macro_area_um2"
 min = 766000
+
+# Outline frozen with the RTL: core 4449.60 x 1115.10 um, die 4464.96 x 1130.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 5046388
