@@ -16,6 +16,37 @@ estimate_parasitics -placement
 # ============================================================================
 
 set sample_net [[$block findBTerm sample_clk] getNet]
+
+# The placer leaves clock gates up to 2.7 mm from their registers, and the
+# tree builder then moves them beside the registers, so that a gate hung on
+# one quarter's tree feeds registers in another across the strip. Each gate
+# goes to the centre of its registers first, and is sorted into the quarter
+# by that place.
+set gates 0
+foreach iterm [$sample_net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            set box [[$load getInst] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr gates
+}
+detailed_placement
+puts "Clock gates: $gates moved to the centre of their registers"
 set core       [$block getCoreArea]
 set core_west  [expr {double([$core xMin]) / $dbu}]
 set core_east  [expr {double([$core xMax]) / $dbu}]

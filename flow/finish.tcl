@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/corners.tcl
-load_checkpoint 5_2_drt
+load_checkpoint 5_3_eco
 
 set report $::env(REPORT_DIR)/6_final
 

@@ -93,12 +93,13 @@ export CTS_TRUNK_STAGES   = 4
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.15
 
-# SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns). Each
+# SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns) on the
+# estimates, which the routed block reads about 0.05 ns shorter. Each
 # chain is launched by CTS_SRAM_CELL beside a tree net within
 # CTS_SRAM_REACH (um) of the pin, takes step cells at the pin and ends in
 # one of CTS_SRAM_SIZES. CTS_SRAM_DELAY (ns) is the first guess of a new
 # chain's delay.
-export CTS_SRAM_EARLY     = 0.35
+export CTS_SRAM_EARLY     = 0.30
 export CTS_SRAM_REACH     = 600
 export CTS_SRAM_CELL      = sg13g2_buf_8
 export CTS_SRAM_STEP_CELL = sg13g2_buf_2
@@ -139,6 +140,24 @@ export ANTENNA_MARGIN     = 10
 export DRT_END_ITERATION  = 64
 
 # ============================================================================
+# Clock balance on the routed block
+# ============================================================================
+
+# Band (ns, slow corner, extracted) that each register leaf is sized into,
+# the sizes tried, the passes over the tree and the clock slew (ns) that
+# no resize may pass
+export ECO_CLOCK_EARLIEST = 2.50
+export ECO_CLOCK_LATEST   = 2.62
+export ECO_CLOCK_SIZES    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ECO_CLOCK_ROUNDS   = 3
+export ECO_CLOCK_SLEW     = 0.20
+
+# SRAM lead over the balanced registers (ns, slow corner, extracted), and
+# the hold margin of the repair that follows the balance
+export ECO_SRAM_EARLY     = 0.25
+export ECO_HOLD_MARGIN    = 0.03
+
+# ============================================================================
 # Finish
 # ============================================================================
 
@@ -147,15 +166,22 @@ export GDS_FILES          = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                             $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/gds/$(macro).gds)
 
 # ============================================================================
+# Extraction
+# ============================================================================
+
+# Scale on extracted R and C at each corner, as sign-off's corners take them
+export EXTRACT_RC_FACTOR  = slow 1.11 typ 1.00 fast 0.89
+
+# ============================================================================
 # Clock check
 # ============================================================================
 
-# Insertion delay (ns, at the slow corner) over every sink, skew (ns, at
-# every corner and in both modes) and the SRAM lead (ns, slow corner)
+# Insertion delay (ns, at the slow corner) over every sink with a guard
+# band inside it, skew (ns, at every corner and in both modes) and the SRAM
+# lead (ns, slow corner)
 export CLOCK_STAGE       ?= 6_final
 export CLOCK_INSERTION   ?= 2.2 2.7
+export CLOCK_GUARD       ?= 0.03
 export CLOCK_SKEW        ?= 0.6
-export CLOCK_SRAM_EARLY  ?= 0.3 0.4
+export CLOCK_SRAM_EARLY  ?= 0.2 0.3
 
-# Scale on extracted R and C at each corner, as sign-off's corners take them
-export CLOCK_RC_FACTOR   ?= slow 1.11 fast 0.89
