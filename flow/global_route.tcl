@@ -39,6 +39,12 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
             continue
         }
+        # Tied pins get a tie cell of their own from the repair below, which
+        # would leave the shared tie and its diode driving nothing.
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            continue
+        }
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
             add_diode $net [$box xCenter] [expr {[$box yCenter] + $inward}]
