@@ -79,7 +79,59 @@ TM2.bR).
 5 Views
 =======
 
-The hand-off views are the GDS, the LEF abstract, Liberty models at the
-slow, typical and fast corners, the routed netlist, SPEF and the SDC of
-each mode. Budgets of the ports count from the mean clock arrival at the
-port registers, as the interface specification gives them.
+The hand-off views are written by ``make views`` into one folder, all from
+the same routed layout. They are listed below.
+
+============  =================  =============================================
+View          File               Contents
+============  =================  =============================================
+GDS           kinross.gds        layout, merged with the cells' own GDS
+LEF           kinross.lef        abstract with outline, pins and obstructions
+netlist       kinross.v          routed netlist without fill and decap cells
+Liberty       kinross_slow.lib   timing model at the slow corner
+Liberty       kinross_typ.lib    timing model at the typical corner
+Liberty       kinross_fast.lib   timing model at the fast corner
+SPEF          kinross_slow.spef  parasitics at the slow corner
+SPEF          kinross_typ.spef   parasitics at the typical corner
+SPEF          kinross_fast.spef  parasitics at the fast corner
+SDC           kinross_func.sdc   functional mode
+SDC           kinross_shift.sdc  scan shift mode
+pin order     kinross_pins.csv   signal pins by edge, as in section 5.1
+============  =================  =============================================
+
+The corners of the models and parasitics are listed below. Each model is
+timed on the SPEF of its own corner, with only that corner's libraries
+loaded. The kit characterizes its SRAMs for the fast corner at -55 C, so the
+SRAM arcs of the fast model are at -55 C while its cells are at -40 C.
+
+=======  ======  ===========  ========================  ===============
+Corner   Supply  Temperature  Interconnect              SRAM view
+=======  ======  ===========  ========================  ===============
+slow     1.08 V  125 C        maximum RC (R, C x 1.11)  slow_1p08V_125C
+typical  1.20 V  25 C         nominal RC                typ_1p20V_25C
+fast     1.32 V  -40 C        minimum RC (R, C x 0.89)  fast_1p32V_m55C
+=======  ======  ===========  ========================  ===============
+
+The models are written from the functional mode's constraints. Their setup,
+hold and pulse-width arcs include the block's 5% derate, and the minimum
+period arcs its setup uncertainty as well. The output delays and clock-tree
+delays are nominal, so the top applies its own derate to them. Output delay
+tables are indexed by the load that the top adds at the pin, without the
+block's own wire. The pulse-width arcs carry the clock reconvergence credit
+inside the block, as the routed check gives it. ``make check-views``
+compares every arc of each model with the routed timing at its corner and
+fails where one differs by more than 3% and by more than 1 ps.
+
+Budgets of the ports count from the mean clock arrival at the port
+registers, as the interface specification gives them.
+
+5.1 Pin order
+-------------
+
+The signal pins are listed below in the order of the pin file. The west end
+comes first from south to north, then the south and north edges from west
+to east, and last the east end from south to north. Each offset is in um
+along the edge, from the south-west corner of the die to the centre of the
+pin.
+
+.. include:: pin_order.rst

@@ -163,25 +163,19 @@ def describe(key):
     return f'{pin} {arc} {edge}' + (f' from {related}' if related else '')
 
 
-def main():
-    parser = argparse.ArgumentParser(description='Compare the arcs of a timing model with routed timing.')
-    parser.add_argument('model', help='Liberty model of the block')
-    parser.add_argument('routed', help='routed timing of the same arcs (CSV)')
-    parser.add_argument('--tolerance', type=float, default=3.0, help='largest difference in percent')
-    args = parser.parse_args()
-
-    root = parse_liberty(args.model)
+def compare(model_path, routed_path, tolerance, floor):
+    root = parse_liberty(model_path)
     libraries = root.find('library')
     if len(libraries) != 1:
-        sys.exit(f'check_views: {args.model} holds {len(libraries)} libraries, not one')
+        raise ValueError(f'{model_path} holds {len(libraries)} libraries, not one')
     arcs, templates = model_arcs(libraries[0])
     if not arcs:
-        sys.exit(f'check_views: {args.model} has no timing arcs')
+        raise ValueError(f'{model_path} has no timing arcs')
 
-    with open(args.routed, newline='') as handle:
+    with open(routed_path, newline='') as handle:
         routed = {(row['pin'], row['arc'], row['edge'], row['related_pin']): row for row in csv.DictReader(handle)}
     if not routed:
-        sys.exit(f'check_views: {args.routed} has no rows')
+        raise ValueError(f'{routed_path} has no rows')
 
     failures = []
     worst = None
@@ -203,21 +197,48 @@ def main():
         compared += 1
         if worst is None or difference > worst[0]:
             worst = (difference, key, model, figure)
-        if difference > args.tolerance:
+        if difference > tolerance and abs(model - figure) > floor:
             failures.append(f'{describe(key)}: model {model:.4f} ns, routed {figure:.4f} ns ({difference:.2f} %)')
 
     modelled = {key for key, _ in arcs}
-    unmodelled = sorted(key for key in routed if key not in modelled)
-
-    for key in unmodelled:
-        print(f'NOTE {describe(key)}: routed path without a model arc')
+    for key in sorted(key for key in routed if key not in modelled):
+        print(f'NOTE {model_path} {describe(key)}: routed path without a model arc')
     for failure in failures:
-        print(f'FAIL {failure}')
+        print(f'FAIL {model_path} {failure}')
     if worst:
         difference, key, model, figure = worst
-        print(f'Largest difference {difference:.2f} % at {describe(key)} (model {model:.4f} ns, routed {figure:.4f} ns)')
-    print(f'check_views: {compared} arcs compared, {len(failures)} over {args.tolerance} % or unmatched')
-    return 1 if failures else 0
+        print(f'{model_path}: largest difference {difference:.2f} % at {describe(key)} '
+              f'(model {model:.4f} ns, routed {figure:.4f} ns)')
+    print(f'{model_path}: {compared} arcs compared, {len(failures)} over {tolerance} % and {floor * 1000:g} ps '
+          f'or unmatched')
+    return compared, len(failures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Compare the arcs of timing models with routed timing.')
+    parser.add_argument('pairs', nargs='+', metavar='MODEL ROUTED',
+                        help='Liberty model of the block and the routed timing of its arcs (CSV), for each corner')
+    parser.add_argument('--tolerance', type=float, default=3.0, help='largest difference in percent')
+    # A few arcs lie near zero, where a table step of a picosecond is
+    # several percent, so a difference within the floor passes too.
+    parser.add_argument('--floor', type=float, default=0.001, help='difference in ns that always passes')
+    args = parser.parse_args()
+    if len(args.pairs) % 2:
+        parser.error('models and routed figures must come in pairs')
+
+    compared = 0
+    failed = 0
+    for model_path, routed_path in zip(args.pairs[0::2], args.pairs[1::2]):
+        try:
+            arcs, failures = compare(model_path, routed_path, args.tolerance, args.floor)
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            print(f'FAIL {model_path}: cannot be checked ({error})')
+            arcs, failures = 0, 1
+        compared += arcs
+        failed += failures
+    models = len(args.pairs) // 2
+    print(f'check_views: {models} models, {compared} arcs compared, {failed} failed')
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':

@@ -122,71 +122,48 @@ if {$step eq "sdc"} {
 }
 
 # ============================================================================
-# Parasitics of the corner
+# Parasitics and timing model of the corner
 # ============================================================================
 
-# The layout tool scales no extraction, so the corner's RC comes from a copy
-# of the flow's rules with every capacitance and resistance entry scaled by
-# the corner's factor. Via resistance comes from the technology LEF and is
-# left at nominal.
-set factor [dict get $::env(VIEWS_RC_FACTOR) $corner]
-set source [open $platform/rcx_patterns.rules]
-set rules  [open $work/rcx_$corner.rules w]
-set scaled 0
-while {[gets $source line] >= 0} {
-    if {[regexp {^(\S+) (\S+) (\S+) (\S+)$} $line - distance coupling fringe resistance]
-        && [string is double -strict $distance] && [string is double -strict $resistance]} {
-        set line [format "%s %.6g %.6g %.6g" $distance \
-            [expr {$coupling * $factor}] [expr {$fringe * $factor}] [expr {$resistance * $factor}]]
-        incr scaled
+# The corner's SPEF comes from the routed stage's extraction at sign-off's
+# RC for that corner, because the layout tool's own extraction reads the
+# clock tree about 0.15 ns earlier than sign-off. A net that the file lacks
+# would be timed without its wire, so every driver left unannotated must
+# drive nothing.
+set spef $::env(VIEWS_SPEF)
+read_spef $spef
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text - unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text - partial]} {
+    error "views: no annotation report after reading $spef"
+}
+if {$partial > 0} {
+    error "views: $partial drivers are annotated in part only by $spef"
+}
+set listed 0
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
     }
-    puts $rules $line
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {{} NULL} && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        error "views: $name drives a net that $spef lacks"
+    }
 }
-close $source
-close $rules
-if {$scaled == 0} {
-    error "views: no entries scaled in the extraction rules"
+if {$listed != $unannotated} {
+    error "views: $listed of $unannotated unannotated drivers read from the report"
 }
-
-extract_parasitics -ext_model_file $work/rcx_$corner.rules
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
-
-# ============================================================================
-# Timing model
-# ============================================================================
 
 # The constraints are the func mode's without the drivers, which would
 # otherwise be counted into every arc.
 read_sdc $::env(VIEWS_SDC)
 write_timing_model -library_name ${design}_$corner $work/${design}_${corner}_raw.lib
-
-# The writer indexes output tables by the whole net's capacitance, the
-# block's own wire to the pin included, while the top looks them up by its
-# own load alone. Each load axis starts at that wire's capacitance, so it is
-# shifted down by its first entry.
-set source  [open $work/${design}_${corner}_raw.lib]
-set model   [open $out/${design}_$corner.lib w]
-set loads   {}
-set shifted 0
-while {[gets $source line] >= 0} {
-    if {[regexp {^\s*lu_table_template} $line]} {
-        set loads {}
-    } elseif {[regexp {^\s*variable_([12])\s*:\s*total_output_net_capacitance} $line - axis]} {
-        lappend loads $axis
-    } elseif {[regexp {^(\s*index_([12])\(")([^"]*)("\);.*)$} $line - head axis values tail] && $axis in $loads} {
-        set values [split $values ,]
-        set first  [lindex $values 0]
-        set line   $head[join [lmap value $values {format %.7g [expr {$value - $first}]}] ,]$tail
-        incr shifted
-    }
-    puts $model $line
-}
-close $source
-close $model
-if {$shifted == 0} {
-    error "views: no load axis found in the timing model"
-}
 
 # ============================================================================
 # Routed timing of the model's arcs
@@ -287,11 +264,14 @@ foreach {- name level slack} [regexp -all -inline -line {^(\S+) \((high|low)\)\s
 if {![dict size $pulse_slack]} {
     error "views: no pulse width checks"
 }
+set pulse_width {}
 dict for {key slack} $pulse_slack {
     lassign $key clock edge
     set related [clock_port [get_clocks $clock]]
-    lappend rows [list [get_name $related] min_pulse_width $edge [get_name $related] \
-                      [port_slew $related $edge] 0 0 [expr {[get_property [get_clocks $clock] period] / 2.0 - $slack}]]
+    set slew    [port_slew $related $edge]
+    set width   [expr {[get_property [get_clocks $clock] period] / 2.0 - $slack}]
+    dict set pulse_width [list [get_name $related] $edge] [list $slew $width]
+    lappend rows [list [get_name $related] min_pulse_width $edge [get_name $related] $slew 0 0 $width]
 }
 
 # The top derates the model's delay arcs itself, so the routed clock-to-output
@@ -341,3 +321,102 @@ foreach row $rows {
     puts $channel [join $row ,]
 }
 close $channel
+
+# ============================================================================
+# Model with the block's load axes and routed pulse widths
+# ============================================================================
+
+# The writer indexes output tables by the whole net's capacitance, the
+# block's own wire to the pin included, while the top looks them up by its
+# own load alone. Each load axis starts at that wire's capacitance, so it is
+# shifted down by its first entry.
+#
+# Each pulse width table is moved down to the routed width at the clock
+# port's slew, because the writer leaves out the clock reconvergence credit
+# that the routed check gives.
+set source    [open $work/${design}_${corner}_raw.lib]
+set model     [open $out/${design}_$corner.lib.tmp w]
+set templates {}
+set template  {}
+set loads     {}
+set shifted   0
+set pin       {}
+set kind      {}
+set table     {}
+set corrected {}
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line - template]} {
+        set loads {}
+        dict set templates $template {}
+    } elseif {$template ne "" && [regexp {^\s*\}} $line]} {
+        set template {}
+    } elseif {$template ne "" && [regexp {^\s*(variable_[12])\s*:\s*(\w+)} $line - axis variable]} {
+        dict set templates $template $axis $variable
+        if {$variable eq "total_output_net_capacitance"} {
+            lappend loads [string index $axis end]
+        }
+    } elseif {[regexp {^(\s*index_([12])\(")([^"]*)("\);.*)$} $line - head axis values tail]} {
+        if {$template ne ""} {
+            dict set templates $template index_$axis [split $values ,]
+        }
+        if {$axis in $loads} {
+            set values [split $values ,]
+            set first  [lindex $values 0]
+            set line   $head[join [lmap value $values {format %.7g [expr {$value - $first}]}] ,]$tail
+            incr shifted
+        }
+    } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line - pin]} {
+        set kind {}
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set kind {}
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line - kind]} {
+    } elseif {$kind eq "min_pulse_width" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line - edge table]} {
+    } elseif {$kind eq "min_pulse_width" && [regexp {^\s*values\(} $line]} {
+        set key [list $pin $edge]
+        if {![regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line - head values tail]} {
+            error "views: pulse width table of $key is not one row: $line"
+        }
+        if {![dict exists $pulse_width $key]} {
+            error "views: the model has a pulse width for $key, the routed check has none"
+        }
+        lassign [dict get $pulse_width $key] slew width
+        set values [split $values ,]
+        if {$table eq "scalar"} {
+            set written [lindex $values 0]
+        } else {
+            if {![dict exists $templates $table index_1] || [dict exists $templates $table variable_2]
+                || [dict get $templates $table variable_1] ne "related_pin_transition"} {
+                error "views: pulse width table of $key is not indexed by the clock slew alone"
+            }
+            set axis [dict get $templates $table index_1]
+            if {[llength $axis] != [llength $values] || [llength $axis] < 2} {
+                error "views: pulse width table of $key has [llength $values] values on [llength $axis] slews"
+            }
+            set upper 1
+            while {$upper < [llength $axis] - 1 && [lindex $axis $upper] < $slew} {
+                incr upper
+            }
+            set lower    [expr {$upper - 1}]
+            set fraction [expr {($slew - [lindex $axis $lower]) / ([lindex $axis $upper] - [lindex $axis $lower])}]
+            set written  [expr {[lindex $values $lower] + ([lindex $values $upper] - [lindex $values $lower]) * $fraction}]
+        }
+        set credit [expr {$written - $width}]
+        set line   $head[join [lmap value $values {format %.5f [expr {$value - $credit}]}] ,]$tail
+        lappend corrected $key
+        puts [format "views: %s %s pulse width %.4f ns written, %.4f ns routed, %.4f ns credit" \
+                  $pin $edge $written $width $credit]
+    }
+    puts $model $line
+}
+close $source
+close $model
+if {$shifted == 0} {
+    error "views: no load axis found in the timing model"
+}
+if {![llength $corrected]} {
+    error "views: no pulse width table found in the timing model"
+}
+if {[lsort [dict keys $pulse_width]] ne [lsort $corrected]} {
+    error "views: pulse widths [lsort $corrected] set in the model, routed checks give [lsort [dict keys $pulse_width]]"
+}
+file rename -force $out/${design}_$corner.lib.tmp $out/${design}_$corner.lib
