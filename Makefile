@@ -7,6 +7,7 @@ include flow/Makefile.flow
 include flow/Makefile.checks
 include flow/Makefile.views
 include flow/Makefile.abutment
+include flow/Makefile.sizes
 
 PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml
