@@ -64,19 +64,23 @@ scan: $(BUILD_DIR)/6_final.odb
 # ============================================================================
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
+# The own checks all run, and the target fails at the end if the sign-off
+# command or any check failed.
+OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan
-	$(MAKE) check_clocks
-	$(MAKE) scan
-	$(MAKE) views
-	$(MAKE) abutment
-	$(MAKE) check-views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=" sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
 
 clean:
 	rm -rf build/kinross build/signoff build/unit build/column build/four_state build/bench

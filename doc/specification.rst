@@ -691,3 +691,58 @@ banks take 556 of the hold cells, at the SRAM inputs (section 5). The 1,220
 tie cells and 1,220 diodes of the unconnected row drive no load. Their SRAM
 pins were tied again from new tie cells during global routing, after the
 diodes had been placed on the old tie nets.
+
+13 Layout flow
+==============
+
+The layout is built by ``make final`` from the committed files, one stage
+after the other, and every stage saves its checkpoint as a database and a
+DEF under build/kinross/. A later change restarts at the first stage whose
+inputs it touches. The stages and their scripts (under flow/) are listed
+below.
+
+==========  ==================  =================================================
+Stage       Script              Work
+==========  ==================  =================================================
+1_synth     synthesis script    netlist from the RTL, every register kept by name
+2_1         floorplan.tcl       outline, SRAM rows and channels, pins
+2_2         scan_swap.tcl       every flop replaced by its scan flop
+2_3         pdn.tcl             power grid, TopMetal1 straps as the supply pins
+3_place     place.tcl           global placement, scan chains stitched by
+                                place (scan_stitch.tcl), repair, legal placement
+4_cts       cts.tcl             clock gates moved to their registers, trunk,
+                                spine and quarters of sample_clk, trees, SRAM
+                                clock chains (sram_clock.tcl), timing repair
+5_1_grt     global_route.tcl    diodes at the SRAM pins, global route, quarter
+                                balance and SRAM chains on the global routes,
+                                repair, antenna repair
+5_2_drt     route.tcl           detailed route, which must end with no violation
+5_3_eco     clock_eco.tcl       clock balance and hold repair on the routed
+                                block at sign-off's corner RC, changed nets
+                                routed again
+6_final     finish.tcl          fill cells, supply connections, netlist; GDS
+                                merged from the DEF (merge_gds.py)
+==========  ==================  =================================================
+
+The corner parasitics of a routed stage (``STAGE_slow.spef``, ``_typ`` and
+``_fast``) come from extract.tcl, with the kit's extraction rules scaled by
+1.11, 1.00 and 0.89, as sign-off takes its corners. The clock balance stage
+reads those of 5_2_drt. The clock check, the views and the flat timing of
+two instances read those of 6_final.
+
+The clock balance stage is the flow's ECO step on the routed database, and
+the one to extend for a later metal or sizing change. It reads the routed
+checkpoint with both corners' parasitics, changes cells within an
+incremental global-route session (so that only the touched nets lose their
+routes), repairs hold on the extracted wires, and routes the changed nets in
+detail. Today it resizes the clock buffers that the tree builder made, root
+side first, until every register leaf lies in a band at the slow corner
+(``ECO_CLOCK_EARLIEST`` and ``ECO_CLOCK_LATEST``), then sizes the last
+buffer of each SRAM clock chain to its lead (``ECO_SRAM_EARLY``). The
+trunk, spine, quarter roots and the SRAM chains' other cells are placed by
+hand and stay.
+
+The checks that read the layout run after it: ``make check-floorplan`` on
+the placed design, ``make check_clocks`` at every corner and mode, ``make
+scan``, ``make views`` and ``make check-views``, and the timing of two
+abutted instances on the models (``make abutment``) and flat.
