@@ -71,7 +71,7 @@ early: $(BUILD_DIR)/3_place.def
 
 # The own checks all run, and the target fails at the end if the sign-off
 # command or any check failed.
-OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment
+OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment abutment-flat
 
 signoff: final
 	@failed=""; \

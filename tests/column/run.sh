@@ -16,9 +16,9 @@ cd "$root"
 mkdir -p "$build"
 
 # Expected results must match the model as it stands
-python3 tests/column/make_expected.py --output "$build/expected.memh"
-if ! cmp -s "$build/expected.memh" tests/column/expected.memh; then
-    echo "COLUMN FAIL: tests/column/expected.memh is out of date, rerun tests/column/make_expected.py"
+python3 tests/cases/column/make_expected.py --output "$build/expected.memh"
+if ! cmp -s "$build/expected.memh" tests/cases/column/expected.memh; then
+    echo "COLUMN FAIL: tests/cases/column/expected.memh is out of date, rerun tests/cases/column/make_expected.py"
     exit 1
 fi
 
@@ -36,6 +36,6 @@ if ! verilator --binary --timing -j 4 --threads 1 -DFUNCTIONAL --timescale 1ns/1
 fi
 
 # Run
-timeout 600 "$build/obj/Vcolumn_tb" +expected=tests/column/expected.memh +seed="$seed" \
+timeout 600 "$build/obj/Vcolumn_tb" +expected=tests/cases/column/expected.memh +seed="$seed" \
     | tee "$build/run.log"
 grep -q "^COLUMN PASS" "$build/run.log"

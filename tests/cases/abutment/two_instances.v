@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // two_instances.v
-// Two abutted receiver macros for model timing
+// Two abutted receiver macros for top-level timing
 // ----------------------------------------------------------------------------
 
 module two_instances (
