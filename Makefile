@@ -50,7 +50,7 @@ four-state:
 
 check-route: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt \
-	    --drc $(REPORT_DIR)/5_2_drt_drc.rpt
+	    --drc $(REPORT_DIR)/5_2_drt_drc.rpt $(REPORT_DIR)/5_3_eco_drc.rpt
 
 equivalence-routed: $(BUILD_DIR)/6_final.odb
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD_DIR)/6_final.v

@@ -52,7 +52,7 @@ def read_violations(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slack", required=True)
-    parser.add_argument("--drc", required=True)
+    parser.add_argument("--drc", required=True, nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="kinross")
     arguments = parser.parse_args()
@@ -60,12 +60,13 @@ def main():
     keys = read_pending(arguments.pending)
     failures = 0
 
-    violations = read_violations(arguments.drc)
-    if violations and not listed(keys, f"{arguments.design}:routing"):
-        print(f"FAIL router: {violations} violations left")
-        failures += 1
-    else:
-        print(f"PASS router: {violations} violations")
+    for report in arguments.drc:
+        violations = read_violations(report)
+        if violations and not listed(keys, f"{arguments.design}:routing"):
+            print(f"FAIL router: {violations} violations left in {report}")
+            failures += 1
+        else:
+            print(f"PASS router: {violations} violations in {report}")
 
     for corner, check, wns, tns, ends in read_slack(arguments.slack):
         item = f"{arguments.design}:slack"
