@@ -3,16 +3,16 @@ kinross,bench_chain_pass_cycles,2
 kinross,bench_regeneration_cycles,1500
 kinross,bench_tap_products_per_thousand_cycles,16000
 kinross,bench_trigger_gate_cycles,3
-kinross,cell_area_um2,2.87898e+06
+kinross,cell_area_um2,2.85095e+06
 kinross,core_area_um2,4.96175e+06
 kinross,die_area_um2,5.04639e+06
 kinross,excepted_endpoints,3418
 kinross,exceptions,14
-kinross,hold_slack_ns,0.012247
+kinross,hold_slack_ns,0.02715
 kinross,max_delays_ns,48
 kinross,period_ns,8
-kinross,power_mw,143.38
-kinross,setup_slack_ns,0.424276
+kinross,power_mw,142.969
+kinross,setup_slack_ns,0.533452
 kinross,synth_cells,162111
 kinross,timed_endpoints,83288
-kinross,wire_length_um,8.08432e+06
+kinross,wire_length_um,7.99069e+06
