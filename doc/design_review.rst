@@ -3,9 +3,9 @@
 .. Review findings against the plan and their cover
 .. ==========================================================================
 
-==================================
+===================================
 Kinross-PRD receiver: design review
-==================================
+===================================
 
 1 Scope
 =======
@@ -114,17 +114,17 @@ testbench description).
      - The early SRAM clock alone cannot meet the SRAM input hold of 1.03 ns
        at the slow corner.
      - moderate
-     - The SRAM clock is taken 0.3 to 0.4 ns early and about 0.3 ns of delay
-       cells is budgeted on each written input.
-     - sign-off timing of run 06: hold met in both modes at every corner,
-       +0.012 ns at worst
+     - The SRAM clock is taken 0.2 to 0.3 ns early (0.3 to 0.4 ns until run
+       08) and about 0.3 ns of delay cells is budgeted on each written input.
+     - sign-off timing of run 09: hold met in both modes at every corner,
+       +0.027 ns at worst
    * - 11
      - The block took the whole IR-drop limit, which the chip's TopMetal2 grid
        adds to.
      - moderate
      - The limit stays 3% from the block's TopMetal1 pins. The grid is sized
        for 2%, and the integration notes leave 1% to the chip.
-     - sign-off ir figure of run 06: 0.05% with ideal feeds on every
+     - sign-off ir figure of run 09: 0.05% with ideal feeds on every
        TopMetal1 strap
    * - 12
      - result_fifo at x = 2.94 mm left a 31 um channel after history_test.
@@ -192,4 +192,4 @@ The cases below came from a second reading of the plan.
      - The rails climb straight to the TopMetal1 straps. Metal5 carries
        supply over the SRAMs only.
      - run 01 (global routing without overflow); sign-off ir figure of
-       run 06 (0.05%)
+       run 09 (0.05%)

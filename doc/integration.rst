@@ -55,15 +55,41 @@ Instance k   GATE_DELAY  STROBE_DELAY  INSTANCE_ID
 ===================
 
 sample_clk enters at the west edge next to the ADC pins, and config_clk at
-the east edge. The insertion delay of sample_clk from its pin to the
-registers is 2.2 to 2.7 ns at the slow corner, with the SRAM clock pins 0.3
-to 0.4 ns earlier, so that the chip can balance the column against the ADC
-capture block. The Liberty views give the figures at each corner.
+the east edge. The insertion delay is taken from the clock pin to every
+register and SRAM clock pin, registers behind clock gates included. The
+clock gates' own clock pins are pins of the tree and are listed apart. The
+figures of the release layout (run 09, commit 7887d3a) are listed
+below, as the project's clock check reads them on the extracted layout at
+each corner's RC, midway between the early and late edge.
+
+===========================  ==============  ==============  ==============
+sample_clk (ns)              slow            typical         fast
+===========================  ==============  ==============  ==============
+every sink                   2.267 to 2.652  1.375 to 1.623  0.972 to 1.155
+registers                    2.491 to 2.652  1.529 to 1.623  1.077 to 1.155
+register mean                2.556           1.570           1.111
+SRAM lead on register mean   0.240 to 0.289  0.162 to 0.195  0.114 to 0.138
+skew over every sink         0.385           0.248           0.183
+clock gates' clock pins      1.488 to 2.075  0.924 to 1.275  0.675 to 0.914
+config_clk, every sink       1.094 to 1.115  0.675 to 0.686  0.487 to 0.496
+===========================  ==============  ==============  ==============
+
+The insertion window of the specification (2.2 to 2.7 ns at the slow
+corner) holds for every sink with 0.067 ns to spare at the bottom and
+0.048 ns at the top, and the skew stays within 0.6 ns at every corner, in
+both modes. Sign-off's own clock figures of the same run are 2.534 ns of
+mean latency and 0.161 ns of skew at the registers, about 0.02 ns earlier
+than the project's check. The SRAM clock pins lead the registers by 0.2 to
+0.3 ns, so that the 512x64 read path keeps its slack. The Liberty models
+give the insertion of each corner as their clock tree arcs.
 
 sample_clk must run while sample_rst_n is low, because the sample-domain
 reset is synchronized on both edges. The minimum reset lengths are in the
-specification (section 6.2). test_mode and scan_en are static in the
-functional mode and tied low there.
+specification (section 6.2). Inside the block the synchronized resets meet
+recovery by 1.113 ns and removal by 1.452 ns at the slow corner in the
+functional mode, and removal by 0.027 ns at the fast corner in shift mode,
+where test_mode bypasses the synchronizers. test_mode and scan_en are
+static in the functional mode and tied low there.
 
 4 Power
 =======
@@ -75,6 +101,13 @@ pins, and the remaining 1% of the specification's 3% belongs to the chip's
 grid above it. Where a TopMetal2 line is wider than 5 um and runs beside
 another for over 50 um, the chip keeps 5 um between them (the kit's rule
 TM2.bR).
+
+The release layout (run 09) draws 143.0 mW on the workload at the
+typical corner, 21.9 mW of it in the clock tree and 6.8 mW in the SRAMs.
+Fed ideally at its 225 VDD and 224 VSS pin shapes on TopMetal1, as
+sign-off takes a block's pins, its own static drop is 0.64 mV (0.053% of
+1.2 V), so nearly all of the 3% is left to the chip's grid. The figure
+leaves out the chip's TopMetal2 grid and its bumps.
 
 5 Views
 =======

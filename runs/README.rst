@@ -95,3 +95,21 @@ written, which that commit holds in their final form.
      - not applicable
      - not applicable
      - not applicable
+   * - 08
+     - 13f4a69
+     - whole sign-off, clock balance
+     - +0.533
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 2,850,950
+   * - 09
+     - 7887d3a
+     - release 1.0, whole sign-off
+     - +0.533
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 2,850,950
