@@ -8,6 +8,7 @@ include flow/Makefile.checks
 include flow/Makefile.views
 include flow/Makefile.abutment
 include flow/Makefile.sizes
+include flow/Makefile.eco
 
 PYTHON         ?= python3
 SIGNOFF_CONFIG  = signoff/kinross.toml

@@ -11,7 +11,6 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the flow scripts' folder, for the
 
 export DESIGN             = kinross
 export PLATFORM_DIR       = $(FLOW_HOME)/platforms/ihp-sg13g2
-export BUILD_DIR          = build/$(DESIGN)
 export REPORT_DIR         = $(BUILD_DIR)/reports
 export LOG_DIR            = $(BUILD_DIR)/logs
 export SDC_FILE           = constraints/kinross.sdc
@@ -19,7 +18,30 @@ export THREADS            = 8
 
 export MACRO_NAMES        = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_LIB_DIR      = $(BUILD_DIR)/lib
-export RTL_FILES         ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RELEASE_FILES            := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# ============================================================================
+# Release
+# ============================================================================
+
+# Release 1.0 is built from the committed sources. Release 1.1 is an ECO on
+# release 1.0's final database, from a copy of the sources under build/ with
+# the patch in eco/ applied.
+export RELEASE           ?= 1.0
+export START_DIR          = build/$(DESIGN)
+export ECO_PATCH          = eco/release_1_1.patch
+export ECO_SOURCE         = build/eco/src
+export ECO_DESIGN         = build/eco/design.json
+
+ifeq ($(RELEASE),1.0)
+export BUILD_DIR          = build/$(DESIGN)
+export RTL_FILES         ?= $(RELEASE_FILES)
+else ifeq ($(RELEASE),1.1)
+export BUILD_DIR          = build/$(DESIGN)_1_1
+export RTL_FILES         ?= $(addprefix $(ECO_SOURCE)/,$(RELEASE_FILES))
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
 
 # ============================================================================
 # Synthesis
