@@ -18,7 +18,7 @@ export THREADS            = 8
 
 export MACRO_NAMES        = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export MACRO_LIB_DIR      = $(BUILD_DIR)/lib
-RELEASE_FILES            := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # ============================================================================
 # Release
@@ -35,10 +35,10 @@ export ECO_DESIGN         = build/eco/design.json
 
 ifeq ($(RELEASE),1.0)
 export BUILD_DIR          = build/$(DESIGN)
-export RTL_FILES         ?= $(RELEASE_FILES)
+export RTL_FILES         ?= $(SOURCE_RTL_FILES)
 else ifeq ($(RELEASE),1.1)
 export BUILD_DIR          = build/$(DESIGN)_1_1
-export RTL_FILES         ?= $(addprefix $(ECO_SOURCE)/,$(RELEASE_FILES))
+export RTL_FILES         ?= $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
