@@ -11,17 +11,24 @@ include flow/Makefile.sizes
 include flow/Makefile.eco
 
 PYTHON         ?= python3
-SIGNOFF_CONFIG  = signoff/kinross.toml
 SIGNOFF_DIR     = build/signoff
 
+ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG  = signoff/kinross_1_1.toml
+SIGNOFF_NAME    = kinross-1.1
+else
+SIGNOFF_CONFIG  = signoff/kinross.toml
+SIGNOFF_NAME    = kinross
+endif
+
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff clean
+.PHONY: test test-targets model-test unit-test column four-state bench-signoff bench-signoff-1.1 early signoff signoff-release drc-extra clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early \
+TEST_TARGETS = model-test unit-test column four-state bench-signoff bench-signoff-1.1 place check-floorplan early \
                final check-route equivalence-routed scan
 
 test: $(TEST_TARGETS)
@@ -67,21 +74,46 @@ scan: $(BUILD_DIR)/6_final.odb
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
+# The patched copy's bench checks, beside release 1.0's
+bench-signoff-1.1: $(ECO_DESIGN)
+	$(MAKE) RELEASE=1.1 bench-signoff SIGNOFF_DIR=$(SIGNOFF_DIR)/release_1_1
+
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
-# The own checks all run, and the target fails at the end if the sign-off
-# command or any check failed.
+# Release 1.0 is rebuilt and signed off first, then release 1.1 by ECO on
+# its final database. The own checks all run, and the target fails at the
+# end if the sign-off command or any check failed in either release.
 OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment abutment-flat
+ifeq ($(RELEASE),1.1)
+OWN_CHECKS += compare-views
+endif
 
-signoff: final
+signoff:
+	@failed=""; \
+	$(MAKE) RELEASE=1.0 signoff-release || failed=" 1.0"; \
+	$(MAKE) RELEASE=1.1 signoff-release || failed="$$failed 1.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in release$$failed"; exit 1; fi; \
+	echo "signoff: both releases passed the sign-off command and every own check"
+
+signoff-release: final
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=" sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff-release $(RELEASE): failed:$$failed"; exit 1; fi; \
+	echo "signoff-release $(RELEASE): the sign-off command and every own check passed"
+
+# The kit's extra DRC rule sets, run once on release 1.1's GDS from a copy of
+# its configuration with them switched on
+drc-extra: $(SIGNOFF_DIR)
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/kinross_1_1.toml > $(SIGNOFF_DIR)/kinross_1_1_extra.toml
+	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/kinross_1_1_extra.toml
+	signoff run $(SIGNOFF_DIR)/kinross_1_1_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
+
+$(SIGNOFF_DIR):
+	mkdir -p $@
 
 clean:
-	rm -rf build/kinross build/signoff build/unit build/column build/four_state build/bench
+	rm -rf build/kinross build/kinross_1_1 build/eco build/signoff build/unit build/column build/four_state build/bench
