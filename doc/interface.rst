@@ -170,31 +170,77 @@ Addr    Name              Bits   Access  Reset   Meaning
 Reads return unused bits as zero. FIR1_COEFFICIENT reads back its 18 bits
 in bits 17 to 0.
 
-The STATUS bits are listed below. Only DROPPED is cleared by writing 1; the
-other bits ignore writes.
+The STATUS bits are listed below. DROPPED and the three clipping bits are
+cleared by writing 1. The other bits ignore writes. The clipping bits 5 to 7
+are defined from release 1.1 on; release 1.0 returns them as 0.
 
-====  =================  ==========================================================
-Bit   Name               Meaning
-====  =================  ==========================================================
-0     CONFIG_REFUSED     the last write of ARM = 1 was refused
-1     REFUSED_RATIO      CIC_RATIO outside 8 to 4,096
-2     REFUSED_SHIFT      CIC_SHIFT above 60
-3     REFUSED_LENGTH     FIR2_LENGTH outside 8 to 256 - 2(G - 1)
-4     REFUSED_SLOTS      FIR2_LENGTH above 2GR: the lanes have too few slots
-8     ARMED              CONTROL.ARM
-9     RUNNING            the datapath has restarted since arming
-10    GENERATOR_BUSY     the generator is running
-11    GENERATOR_REFUSED  the last generator request was refused
-12    BANK_PENDING       a generated bank waits for a swap
-13    ACTIVE_BANK        0 for bank A, 1 for bank B
-14    POINT_ACTIVE       a point is in progress
-15    DROPPED            a result was dropped (sticky, write 1 to clear)
-24:16 RESULT_COUNT       results waiting in the buffer, 0 to 256
-====  =================  ==========================================================
+=====  =================  ==========================================================
+Bit    Name               Meaning
+=====  =================  ==========================================================
+0      CONFIG_REFUSED     the last write of ARM = 1 was refused
+1      REFUSED_RATIO      CIC_RATIO outside 8 to 4,096
+2      REFUSED_SHIFT      CIC_SHIFT above 60
+3      REFUSED_LENGTH     FIR2_LENGTH outside 8 to 256 - 2(G - 1)
+4      REFUSED_SLOTS      FIR2_LENGTH above 2GR: the lanes have too few slots
+5      CIC_CLIPPED        a CIC output clipped (sticky, write 1 to clear)
+6      FIR1_CLIPPED       a FIR1 output clipped (sticky, write 1 to clear)
+7      FIR2_CLIPPED       a FIR2 output clipped (sticky, write 1 to clear)
+8      ARMED              CONTROL.ARM
+9      RUNNING            the datapath has restarted since arming
+10     GENERATOR_BUSY     the generator is running
+11     GENERATOR_REFUSED  the last generator request was refused
+12     BANK_PENDING       a generated bank waits for a swap
+13     ACTIVE_BANK        0 for bank A, 1 for bank B
+14     POINT_ACTIVE       a point is in progress
+15     DROPPED            a result was dropped (sticky, write 1 to clear)
+24:16  RESULT_COUNT       results waiting in the buffer, 0 to 256
+=====  =================  ==========================================================
 
 Bits 1 to 4 describe the last write of ARM = 1 and are cleared by the next
 one. A write of ARM = 1 while armed changes nothing, and a write of ARM = 0
 then 1 restarts the receiver at the next trigger.
+
+3.4 Clipping bits
+-----------------
+
+CIC_CLIPPED, FIR1_CLIPPED and FIR2_CLIPPED record that an output of their
+stage was saturated in any of the four channels. An output clips when its
+value after rounding half even, before saturation, lies outside -2^23 to
+2^23 - 1, so that saturation changes it. An output that rounds to -2^23 or
+2^23 - 1 exactly does not clip. For example, at R = 8 and CIC_SHIFT = 14 a
+comb output of -2^37 - 1 shifts to -2^23 - 1 with a remainder above one half,
+rounds to -2^23, and gives the CIC output -2^23 (0x800000) without setting
+CIC_CLIPPED.
+
+Cycles are sample_clk cycles. An output is produced in cycle ``p``, the first
+cycle in which its stage's output register holds it. For a CIC output this is
+the cycle in which cic_valid is high. For a FIR1 or FIR2 output it is the
+cycle in which the lane group's fir1_done or fir2_done is high. The output
+counts only if STATUS.RUNNING is 1 in cycle ``p``, that is, if a STATUS read
+performed at the edge that ends cycle ``p`` would return RUNNING as 1.
+
+A counted output that clips sets its bit at the edge that ends cycle
+``p + D - 1``, with the delay ``D`` below. A STATUS read performed at the edge
+that ends cycle ``p + D`` or later returns the bit as 1, and a read performed
+at an earlier edge does not see this output. The delay is the same for every
+channel, lane group and configuration, and is listed below for each stage.
+
+=====  ==============  ========
+Stage  Bit             D
+=====  ==============  ========
+CIC    CIC_CLIPPED     3 cycles
+FIR1   FIR1_CLIPPED    3 cycles
+FIR2   FIR2_CLIPPED    3 cycles
+=====  ==============  ========
+
+A write to STATUS that is performed at the edge that ends cycle ``w`` clears
+each clipping bit whose write data bit is 1, so that the bit reads as 0 from
+cycle ``w + 1``, unless a counted output sets the bit at that same edge. Then
+the bit stays 1 (section 4). A write of 0 to a bit leaves it as it is.
+Writes to CONTROL leave the bits as they are, so they can be read after the
+receiver is disarmed. sample_rst_n clears the bits, and outputs produced
+before or during that reset never set them afterwards. config_rst_n alone
+leaves them as they are.
 
 4 Requests that meet
 ====================
@@ -219,6 +265,8 @@ read of ABORT_COUNT or DROP_COUNT in the cycle     the read returns the value be
 of an event
 write that clears a counter in the cycle of an     the counter is zero afterwards
 event
-register write and an internal status update       the write wins
-in one cycle
+register write and an internal status update       the write wins, except for the clipping bits
+in one cycle                                       (next row)
+write of 1 to a clipping bit at the edge at which  the bit stays 1, so a clear never hides a clip
+a counted output sets it (section 3.4)             that the host has not read
 =================================================  =================================================
