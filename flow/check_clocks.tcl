@@ -44,6 +44,16 @@ set block [ord::get_db_block]
 set spef  $::env(BUILD_DIR)/${stage}_$corner.spef
 if {[file exists $spef]} {
     read_spef $spef
+
+    # A SPEF from another version of the layout leaves nets annotated in
+    # part, which would give arrivals without their wires.
+    with_output_to_variable text {report_parasitic_annotation}
+    if {![regexp {Found (\d+) partially unannotated drivers} $text - partial]} {
+        error "check_clocks: no annotation report after reading $spef"
+    }
+    if {$partial > 0} {
+        error "check_clocks: $partial drivers are annotated in part only by $spef"
+    }
     set parasitics "extracted at the $corner corner's RC"
 } elseif {[llength [get_cells -hierarchical *clock_trunk*]]} {
     estimate_parasitics -placement
@@ -87,6 +97,22 @@ proc sink_arrivals {clock} {
     return $found
 }
 
+# Instance names of the release that a change starts from, to tell the
+# sinks that the change added
+proc base_instances {netlist} {
+    set channel [open $netlist]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {- name} [regexp -all -inline -line {^\s+[A-Za-z_]\w*\s+\\?(\S+)\s+\(} $text] {
+        dict set names $name 1
+    }
+    if {![dict size $names]} {
+        error "check_clocks: no instances read from $netlist"
+    }
+    return $names
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -103,12 +129,48 @@ set lines    {}
 lappend lines "Clock check: $stage, $mode mode, $corner corner, $parasitics parasitics"
 lappend lines [format "%-12s %7s %9s %9s %9s %15s %9s %15s %13s" Clock Sinks Earliest Latest Skew Registers Mean Gates "SRAM lead"]
 
+set base_netlist ""
+if {[info exists ::env(CLOCK_BASE_NETLIST)] && $::env(CLOCK_BASE_NETLIST) ne ""} {
+    set base_netlist $::env(CLOCK_BASE_NETLIST)
+    set base [base_instances $base_netlist]
+    set new_sinks {}
+    set sink_file [open $::env(REPORT_DIR)/clock_sinks_${mode}_${corner}.csv w]
+    puts $sink_file "clock,pin,kind,arrival_ns,leaf_net"
+}
+
 foreach clock {sample_clk config_clk} {
     set sinks [sink_arrivals $clock]
     if {![llength $sinks]} {
         lappend failures "$clock reaches no sink"
         continue
     }
+
+    # Sinks that the base release lacks, each beside the other sinks of its
+    # leaf net
+    if {$base_netlist ne ""} {
+        set arrival_of {}
+        foreach sink $sinks {
+            dict set arrival_of [lindex $sink 0] [lindex $sink 2]
+        }
+        foreach sink $sinks {
+            lassign $sink pin kind arrival
+            set leaf [get_nets -of_objects [sta::find_pin $pin]]
+            puts $sink_file [format "%s,%s,%s,%.4f,%s" $clock $pin $kind $arrival [get_full_name $leaf]]
+            set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {[dict exists $base $name]} {
+                continue
+            }
+            set neighbours {}
+            foreach load [get_pins -of_objects $leaf] {
+                if {[dict exists $arrival_of [get_full_name $load]]} {
+                    lappend neighbours [dict get $arrival_of [get_full_name $load]]
+                }
+            }
+            lappend new_sinks [list $clock $pin $arrival [get_full_name $leaf] [llength $neighbours] \
+                                   [tcl::mathfunc::min {*}$neighbours] [tcl::mathfunc::max {*}$neighbours]]
+        }
+    }
+
     set all       [lmap sink $sinks {expr {[lindex $sink 1] ne "gate" ? [lindex $sink 2] : [continue]}}]
     set registers [lmap sink $sinks {expr {[lindex $sink 1] eq "register" ? [lindex $sink 2] : [continue]}}]
     set gates     [lmap sink $sinks {expr {[lindex $sink 1] eq "gate" ? [lindex $sink 2] : [continue]}}]
@@ -161,6 +223,17 @@ foreach clock {sample_clk config_clk} {
             lappend failures [format "%s leads the registers by %.3f ns, not %.3f to %.3f ns" \
                 $name $lead $sram_early_min $sram_early_max]
         }
+    }
+}
+
+if {$base_netlist ne ""} {
+    close $sink_file
+    lappend lines "New sinks against $base_netlist: [llength $new_sinks]"
+    foreach sink [lsort -real -index 2 $new_sinks] {
+        lappend lines [format "  %-10s %-56s %.3f ns, leaf %s with %d sinks at %.3f-%.3f ns" {*}$sink]
+    }
+    if {![llength $new_sinks]} {
+        lappend failures "no sink is new against $base_netlist, so the added registers were not found"
     }
 }
 

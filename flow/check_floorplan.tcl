@@ -559,6 +559,26 @@ proc scan_successors {net} {
     return $found
 }
 
+# Spare cells are left out of every scan check by their name. A spare flop
+# has its clock and inputs tied and sits on no chain, because it is kept for
+# a later metal-only fix and is not part of scan. Instead each spare is
+# counted by kind, and a spare flop on a chain or on a clock fails.
+set spare_pattern spare_*
+set spares        {}
+set spare_flops   {}
+set spare_kinds   {}
+foreach inst $cells {
+    if {![string match $spare_pattern [$inst getName]]} {
+        continue
+    }
+    set master [$inst getMaster]
+    lappend spares $inst
+    dict incr spare_kinds [$master getName]
+    if {[$master findMTerm CLK] ne "NULL"} {
+        lappend spare_flops $inst
+    }
+}
+
 # Every flop, scan or plain
 set flops      {}
 set plain      {}
@@ -566,7 +586,8 @@ set flop_kinds {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master findMTerm CLK] eq "NULL"
-        || ([$master findMTerm D] eq "NULL" && [$master findMTerm SCD] eq "NULL")} {
+        || ([$master findMTerm D] eq "NULL" && [$master findMTerm SCD] eq "NULL")
+        || [string match $spare_pattern [$inst getName]]} {
         continue
     }
     dict incr flop_kinds [$master getName]
@@ -647,12 +668,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 check scan_chains [expr {$chain_count == 16 && ![llength $broken]}] \
     "$chain_count chains, target 16[expr {[llength $broken] ? "; [join [lrange $broken 0 4] {; }]" : ""}]"
-check scan_coverage [expr {[dict size $on_chain] == [llength $flops]}] \
-    "[dict size $on_chain] of [llength $flops] scan flops on a chain"
+set stitched 0
+foreach inst $flops {
+    if {[dict exists $on_chain [$inst getName]]} {
+        incr stitched
+    }
+}
+check scan_coverage [expr {$stitched == [llength $flops]}] \
+    "$stitched of [llength $flops] scan flops on a chain"
 check scan_clocks [expr {![llength $crossing] && $chain_count == 16}] \
     "chains 0 to 14 on sample_clk only, chain 15 on config_clk only[expr {[llength $crossing] ? "; [join [lrange $crossing 0 4] {; }]" : ""}]"
 check scan_synchronizers [expr {$first_stages > 0 && ![llength $sync_ends]}] \
     "$first_stages synchronizer first stages, [llength $sync_ends] at a chain end[expr {[llength $sync_ends] ? " ([join $sync_ends {, }])" : ""}]"
+
+if {$::env(RELEASE) ne "1.0"} {
+    set spare_chained {}
+    set spare_clocked {}
+    foreach inst $spare_flops {
+        if {[dict exists $on_chain [$inst getName]]} {
+            lappend spare_chained [$inst getName]
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "NULL" && [source_port $clock_net] ne ""} {
+            lappend spare_clocked "[$inst getName] on [source_port $clock_net]"
+        }
+    }
+    set kinds [join [lmap {kind count} $spare_kinds {string cat "$count $kind"}] {, }]
+    check spare_cells [expr {[llength $spares] > 0}] \
+        "[llength $spares] cells named $spare_pattern[expr {[llength $spares] ? " ($kinds)" : ""}], left out of the scan checks"
+    check spare_flops [expr {![llength $spare_chained] && ![llength $spare_clocked]}] \
+        "[llength $spare_flops] spare flops, [llength $spare_chained] on a chain, [llength $spare_clocked] on a clock[expr {[llength $spare_chained] + [llength $spare_clocked] ? " ([join [lrange [concat $spare_chained $spare_clocked] 0 4] {, }])" : ""}]"
+}
 
 # The shift time follows the longest chain, so every sample chain must lie
 # within 1 % of their mean.

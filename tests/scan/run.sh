@@ -7,7 +7,12 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-$root/build/scan}
+release=${RELEASE:-1.0}
+if [ "$release" = 1.0 ]; then
+    build=${BUILD:-$root/build/scan}
+else
+    build=${BUILD:-$root/build/scan_${release//./_}}
+fi
 seed=${SEED:-1}
 damaged_chain=7
 export OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
@@ -21,7 +26,7 @@ for argument in "$@"; do
         *)             netlist=$argument ;;
     esac
 done
-netlist=$(realpath -m "${netlist:-$root/build/kinross/6_final.v}")
+netlist=$(realpath -m "${netlist:-$root/${BUILD_DIR:-build/kinross}/6_final.v}")
 report=$(realpath -m "${REPORT:-$(dirname "$netlist")/reports/scan_chains.txt}")
 
 fail() {

@@ -10,6 +10,10 @@ import sys
 
 CHAINS = 16
 
+# Spare flops have their clock and inputs tied for a later metal-only fix,
+# so they belong to no chain and are left out by this name prefix.
+SPARE = "spare_"
+
 INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN      = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
@@ -195,7 +199,10 @@ def compare(netlist, report):
             faults.append(f"chain {chain} ends on the synchronizer stage {found[-1]}")
 
     stitched = {name for members in traced for name in members}
-    loose = [name for name in netlist.flops() if name not in stitched]
+    chained_spares = sorted(name for name in stitched if name.startswith(SPARE))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain, the first is {chained_spares[0]}")
+    loose = [name for name in netlist.flops() if name not in stitched and not name.startswith(SPARE)]
     if loose:
         faults.append(f"{len(loose)} scan flops are on no chain, the first is {loose[0]}")
     return traced, faults
@@ -231,7 +238,10 @@ def main():
 
     traced, faults = compare(netlist, report)
     lengths = " ".join(str(len(members)) for members in traced)
-    print(f"SCAN: {len(netlist.flops())} scan flops, traced chain lengths {lengths}")
+    spares = [name for name in netlist.flops() if name.startswith(SPARE)]
+    print(f"SCAN: {len(netlist.flops()) - len(spares)} scan flops, traced chain lengths {lengths}")
+    if spares:
+        print(f"SCAN: {len(spares)} spare scan flops left out of the chains")
     for fault in faults:
         print(f"SCAN FAIL: {fault}")
     if not faults:
