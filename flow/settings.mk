@@ -191,8 +191,17 @@ export GDS_FILES          = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # Extraction
 # ============================================================================
 
-# Scale on extracted R and C at each corner, as sign-off's corners take them
+# Release 1.0 scales the extracted R and C together at each corner. From
+# release 1.1 on the corners are sign-off's: one extraction with the kit's
+# rules and cut resistances, the resistance at nominal in every corner, and
+# the ground and coupling capacitance scaled by the factor below.
+ifeq ($(RELEASE),1.0)
 export EXTRACT_RC_FACTOR  = slow 1.11 typ 1.00 fast 0.89
+else
+export EXTRACT_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export EXTRACT_VIA_LEF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+export EXTRACT_CAP_FACTOR = slow 1.12 typ 1.00 fast 0.88
+endif
 
 # ============================================================================
 # Clock check
@@ -207,3 +216,36 @@ export CLOCK_GUARD       ?= 0.03
 export CLOCK_SKEW        ?= 0.6
 export CLOCK_SRAM_EARLY  ?= 0.2 0.3
 
+# The sinks of a change are told from the release that it starts from.
+ifneq ($(RELEASE),1.0)
+export CLOCK_BASE_NETLIST ?= $(START_DIR)/6_final.v
+endif
+
+# ============================================================================
+# ECO of release 1.1
+# ============================================================================
+
+# Latest extracted arrival (ns, slow corner) of a leaf that may take a new
+# register, so that the added load keeps the leaf and its sinks inside the
+# insertion window with the check's guard band
+export ECO_CLOCK_LEAF_LATEST = 2.60
+
+# Most leaves are full, so a new register is placed within this distance
+# (um) of the leaf that it joins. A leaf takes at most ECO_CLOCK_LEAF_SINKS
+# new registers, because six on one buf_2 leaf broke the clock slew limit.
+export ECO_CLOCK_REACH    = 50
+export ECO_CLOCK_LEAF_SINKS = 1
+
+# Extra cost (um) of tapping a signal from a net that is already at the
+# fanout limit, against a net with room further away
+export ECO_TAP_FULL       = 100
+
+# Setup margin (ns) of the repair on the new logic, which may resize and
+# buffer only new cells and nets
+export ECO_SETUP_MARGIN   = 0.40
+
+# Spare groups along the strip, one every ECO_SPARE_PITCH (um) in each half
+# of the core height, with these cells and counts in each
+export ECO_SPARE_PITCH    = 300
+export ECO_SPARE_CELLS    = sg13g2_sdfrbp_1 2 sg13g2_nand2_2 4 sg13g2_nor2_2 4 sg13g2_inv_2 2 \
+                            sg13g2_mux2_1 2 sg13g2_buf_2 2
