@@ -56,9 +56,14 @@ four-state:
 # Routed layout
 # ============================================================================
 
+ifeq ($(RELEASE),1.1)
+ROUTE_DRC_REPORTS = $(REPORT_DIR)/6_eco_drc.rpt
+else
+ROUTE_DRC_REPORTS = $(REPORT_DIR)/5_2_drt_drc.rpt $(REPORT_DIR)/5_3_eco_drc.rpt
+endif
+
 check-route: $(BUILD_DIR)/6_final.odb
-	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt \
-	    --drc $(REPORT_DIR)/5_2_drt_drc.rpt $(REPORT_DIR)/5_3_eco_drc.rpt
+	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt --drc $(ROUTE_DRC_REPORTS)
 
 equivalence-routed: $(BUILD_DIR)/6_final.odb
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD_DIR)/6_final.v

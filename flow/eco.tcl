@@ -619,37 +619,219 @@ puts "ECO patch: $retapped inputs moved to a nearer net of their buffer tree"
 # Scan
 # ============================================================================
 
-# A new register goes into the chain link of the nearest flop of a sample
-# clock chain: it takes that flop's output as scan input and drives the
-# link's old load.
-set chain_flops {}
-dict for {leaf data} $leaves {
-    if {[dict get $data source] ne "root"} {
-        continue
+# Clock port behind a net, through buffers and clock gates
+set clock_port_of_net [dict create]
+proc clock_port {net} {
+    set seen {}
+    set port ""
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[dict exists $::clock_port_of_net $name]} {
+            set port [dict get $::clock_port_of_net $name]
+            break
+        }
+        lappend seen $name
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$port ne "" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
     }
-    foreach iterm [[$block findNet [dict get $data net]] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] findMTerm SCD] ne "NULL"
-            && [dict exists $start_status [$inst getName]]} {
-            lappend chain_flops $inst
+    foreach name $seen {
+        dict set ::clock_port_of_net $name $port
+    }
+    return $port
+}
+
+# Scan inputs and scan outputs that a net reaches through buffers and
+# inverters, which repair puts on long links
+proc scan_successors {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+                set output [driver_of_inst $inst]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Flops of each chain from scan_in to scan_out, in shift order
+proc walk_chains {} {
+    set chains {}
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+        set members {}
+        set seen [dict create]
+        while {1} {
+            set next [scan_successors $net]
+            if {[llength $next] != 1} {
+                error "eco: chain $chain forks or stops after [llength $members] flops"
+            }
+            lassign [lindex $next 0] kind object
+            if {$kind eq "port"} {
+                if {[$object getName] ne "scan_out\[$chain\]"} {
+                    error "eco: chain $chain ends at [$object getName]"
+                }
+                break
+            }
+            if {[dict exists $seen [$object getName]]} {
+                error "eco: chain $chain meets [$object getName] a second time"
+            }
+            dict set seen [$object getName] 1
+            lappend members [$object getName]
+            set net [[$object findITerm Q] getNet]
+        }
+        lappend chains $members
+    }
+    return $chains
+}
+
+# The start chains must be those of release 1.0's chain report, less the
+# removed registers.
+set start_report $::env(START_DIR)/reports/scan_chains.txt
+set reported [dict create]
+set channel [open $start_report]
+while {[gets $channel line] >= 0} {
+    if {![regexp {^(\d+) (\S+)$} $line - chain name] || $chain >= $::env(SCAN_CHAINS)} {
+        error "eco: $start_report holds a line that is not a chain entry: $line"
+    }
+    if {$name ni $eco_removed} {
+        dict lappend reported $chain $name
+    }
+}
+close $channel
+set chains [walk_chains]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    if {![dict exists $reported $chain] || [lindex $chains $chain] ne [dict get $reported $chain]} {
+        error "eco: chain $chain of the start database differs from $start_report"
+    }
+}
+set start_lengths [lmap members $chains {llength $members}]
+
+# Clock domain of each chain
+set chain_domain {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set ports [lsort -unique [lmap name [lindex $chains $chain] {
+        clock_port [[[$block findInst $name] findITerm CLK] getNet]
+    }]]
+    if {[llength $ports] != 1} {
+        error "eco: chain $chain is clocked by [join $ports { and }]"
+    }
+    lappend chain_domain [lindex $ports 0]
+}
+
+# The floorplan check holds the chains of a clock to 1 % of their mean, so
+# each chain takes new flops only up to that limit of the final mean.
+set balance_tolerance 0.01
+set new_domain [dict create]
+set domain_total [dict create]
+foreach inst $new_registers {
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    dict set new_domain [$inst getName] $domain
+    dict incr domain_total $domain
+}
+foreach domain $chain_domain length $start_lengths {
+    dict incr domain_total $domain $length
+}
+set chain_limit {}
+foreach domain $chain_domain {
+    set mean [expr {double([dict get $domain_total $domain]) / [llength [lsearch -all -exact $chain_domain $domain]]}]
+    lappend chain_limit [expr {int(floor((1.0 + $balance_tolerance) * $mean))}]
+}
+
+# Links that a new flop can take: a start flop whose output drives the
+# next scan input or the scan output directly. A synchronizer's first stage
+# keeps its release 1.0 link, so the crossing check meets the same structure.
+set links {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set points {}
+    foreach name [lindex $chains $chain] {
+        set flop [$block findInst $name]
+        if {[string match *first_stage* $name] || [llength [scan_next [[$flop findITerm Q] getNet]]] != 1} {
+            continue
+        }
+        lassign [$flop getLocation] x y
+        lappend points [list $x $y $flop]
+    }
+    lappend links $points
+}
+
+# Nearest link of each chain of its clock for every new flop. The closest
+# pairs are taken first, and a chain at its limit takes no more, so a flop
+# then goes to the nearest chain that has room.
+set candidates {}
+foreach inst $new_registers {
+    lassign [$inst getLocation] here_x here_y
+    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+        if {[lindex $chain_domain $chain] ne [dict get $new_domain [$inst getName]]} {
+            continue
+        }
+        set best ""
+        set best_distance 1e18
+        foreach point [lindex $links $chain] {
+            lassign $point x y flop
+            set gap [expr {abs($x - $here_x) + abs($y - $here_y)}]
+            if {$gap < $best_distance} {
+                set best $flop
+                set best_distance $gap
+            }
+        }
+        if {$best ne ""} {
+            lappend candidates [list $best_distance $inst $chain $best]
         }
     }
 }
-foreach inst $new_registers {
-    set here [$inst getLocation]
-    set best ""
-    set best_distance 1e18
-    foreach flop $chain_flops {
-        set gap [distance $here [$flop getLocation]]
-        if {$gap < $best_distance && [llength [scan_next [[$flop findITerm Q] getNet]]] == 1} {
-            set best $flop
-            set best_distance $gap
-        }
+
+set lengths $start_lengths
+set stitched [dict create]
+foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate gap inst chain flop
+    if {[dict exists $stitched [$inst getName]] || [lindex $lengths $chain] >= [lindex $chain_limit $chain]} {
+        continue
     }
-    if {$best eq ""} {
-        error "eco: no scan link for [$inst getName]"
-    }
-    set link_net [[$best findITerm Q] getNet]
+
+    # The new flop takes the link flop's output and drives the link's old load.
+    set link_net [[$flop findITerm Q] getNet]
     set link [lindex [scan_next $link_net] 0]
     $link disconnect
     [$inst findITerm SCD] connect $link_net
@@ -661,8 +843,14 @@ foreach inst $new_registers {
     $link connect $q
     touch $link_net
     touch $q
+    set members [lindex $chains $chain]
+    set position [lsearch -exact $members [$flop getName]]
+    lset chains $chain [linsert $members [expr {$position + 1}] [$inst getName]]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+    dict set stitched [$inst getName] 1
 
     # Scan enable from the nearest enable net with room
+    set here [$inst getLocation]
     set enable ""
     set enable_distance 1e18
     dict for {name -} $scan_enable_nets {
@@ -670,10 +858,10 @@ foreach inst $new_registers {
         if {[load_count $net] >= $fanout_limit} {
             continue
         }
-        set gap [distance $here [net_origin $net]]
-        if {$gap < $enable_distance} {
+        set enable_gap [distance $here [net_origin $net]]
+        if {$enable_gap < $enable_distance} {
             set enable $net
-            set enable_distance $gap
+            set enable_distance $enable_gap
         }
     }
     if {$enable eq ""} {
@@ -681,7 +869,26 @@ foreach inst $new_registers {
     }
     [$inst findITerm SCE] connect $enable
     touch $enable
-    puts [format "ECO scan: %-48s after %s, enable %s" [$inst getName] [$best getName] [$enable getName]]
+    puts [format "ECO scan: %-48s chain %2d after %s, %s um, enable %s" \
+        [$inst getName] $chain [$flop getName] [um $gap] [$enable getName]]
+}
+foreach inst $new_registers {
+    if {![dict exists $stitched [$inst getName]]} {
+        error "eco: no chain of [dict get $new_domain [$inst getName]] has room for [$inst getName]"
+    }
+}
+
+# Chain lengths against the balance of the final mean
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set domain  [lindex $chain_domain $chain]
+    set members [lsearch -all -exact $chain_domain $domain]
+    set mean    [expr {double([dict get $domain_total $domain]) / [llength $members]}]
+    set length  [lindex $lengths $chain]
+    puts [format "ECO scan: chain %2d on %-10s %5d to %5d flops, limit %d, mean %.1f" \
+        $chain $domain [lindex $start_lengths $chain] $length [lindex $chain_limit $chain] $mean]
+    if {$length < (1.0 - $balance_tolerance) * $mean} {
+        error "eco: chain $chain holds $length flops, under the balance of the mean $mean"
+    }
 }
 
 # ============================================================================
@@ -1013,6 +1220,26 @@ foreach entry $clock_table {
     puts "ECO clock: routed $text"
 }
 close $channel
+
+# ============================================================================
+# Scan chain report
+# ============================================================================
+
+# The routed chains must be those stitched above, and the report then
+# lists them as the stitching of release 1.0 does.
+set routed_chains [walk_chains]
+set channel [open $::env(REPORT_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    if {[lindex $routed_chains $chain] ne [lindex $chains $chain]} {
+        close $channel
+        error "eco: chain $chain of the routed database differs from its stitching"
+    }
+    foreach name [lindex $chains $chain] {
+        puts $channel "$chain $name"
+    }
+}
+close $channel
+puts "ECO scan: chain report of [llength [concat {*}$chains]] flops written"
 
 # ============================================================================
 # Counts
