@@ -617,6 +617,10 @@ def main():
     with open(f"{arguments.work}/unproved.txt", "w") as listing:
         for key in unproved:
             listing.write(f"{key[0]} {key[1]}\n")
+    with open(f"{arguments.work}/proved.txt", "w") as listing:
+        for key, answer in zip(alike, answers):
+            if answer is True:
+                listing.write(f"{key[0]} {key[1]}\n")
     changed_pins.sort()
     print(f"ECO patch: {len(alike)} endpoints alike in simulation, {answers.count(True)} proved equal, "
           f"{answers.count(False)} differ, {answers.count(None)} unproved and taken as unchanged "
@@ -689,18 +693,24 @@ def main():
         if cell_kind == "buffer":
             result = reference(patched.inputs(instance)["A"], part)
         else:
-            counter["net"] += 1
-            new_net = f"eco_net_{counter['net']}"
-            nets_out.append(new_net)
-            result = ("net", new_net)
-            built_nets[net] = result
-            built[(part, number)] = result
-            counter["cell"] += 1
-            new_cell = f"eco_cell_{counter['cell']}"
-            cells_out.append((new_cell, patched.instances[instance][0], "logic"))
-            connections.append((new_cell, pin, result))
-            for input_pin, input_net in patched.inputs(instance).items():
-                connections.append((new_cell, input_pin, reference(input_net, part)))
+            # Inputs first: a gate whose fan-in holds a net of its own class
+            # takes that net, because naming the gate's net ahead of its
+            # inputs would close a loop through it.
+            inputs = [(input_pin, reference(input_net, part))
+                      for input_pin, input_net in patched.inputs(instance).items()]
+            if (part, number) in built:
+                result = built[(part, number)]
+            else:
+                counter["net"] += 1
+                new_net = f"eco_net_{counter['net']}"
+                nets_out.append(new_net)
+                result = ("net", new_net)
+                counter["cell"] += 1
+                new_cell = f"eco_cell_{counter['cell']}"
+                cells_out.append((new_cell, patched.instances[instance][0], "logic"))
+                connections.append((new_cell, pin, result))
+                for input_pin, value in inputs:
+                    connections.append((new_cell, input_pin, value))
         built_nets[net] = result
         built[(part, number)] = result
         return result
