@@ -91,7 +91,7 @@ early: $(BUILD_DIR)/3_place.def
 # end if the sign-off command or any check failed in either release.
 OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment abutment-flat
 ifeq ($(RELEASE),1.1)
-OWN_CHECKS += compare-views
+OWN_CHECKS += compare-views prove-kept prove-kept-fails
 endif
 
 signoff:
