@@ -23,8 +23,15 @@ def main():
     design["files"] = [moved(name, prefix) for name in design["files"]]
     design["inc"] = [moved(name, prefix) for name in design.get("inc", [])]
     bench = design["bench"]
+    if "tests/cases" not in bench.get("data", []):
+        sys.exit("eco_design: the bench reads no tests/cases folder")
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name, prefix) for name in bench.get(key, [])]
+
+    # The bench runs from the project's root and reads the copy's expected
+    # results through a plusarg.
+    cases = moved("tests/cases", prefix)
+    bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     for key in ("spec", "model"):
         design[key] = moved(design[key], prefix)
 
