@@ -16,3 +16,20 @@ kinross,setup_slack_ns,0.533452
 kinross,synth_cells,162111
 kinross,timed_endpoints,83288
 kinross,wire_length_um,7.99069e+06
+kinross-1.1,bench_chain_pass_cycles,2
+kinross-1.1,bench_regeneration_cycles,1500
+kinross-1.1,bench_tap_products_per_thousand_cycles,16000
+kinross-1.1,bench_trigger_gate_cycles,3
+kinross-1.1,cell_area_um2,2.86953e+06
+kinross-1.1,core_area_um2,4.96175e+06
+kinross-1.1,die_area_um2,5.04639e+06
+kinross-1.1,excepted_endpoints,3430
+kinross-1.1,exceptions,14
+kinross-1.1,hold_slack_ns,0.026901
+kinross-1.1,max_delays_ns,48
+kinross-1.1,period_ns,8
+kinross-1.1,power_mw,143.057
+kinross-1.1,setup_slack_ns,0.305802
+kinross-1.1,synth_cells,161533
+kinross-1.1,timed_endpoints,83618
+kinross-1.1,wire_length_um,8.11868e+06
