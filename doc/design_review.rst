@@ -146,7 +146,7 @@ The cases below came from a second reading of the plan.
      - Severity
      - Fix
      - Cover
-   * - 13
+   * - C1
      - The strobe reaches instance k one cycle later than instance k - 1, so
        the four ports would start the same point on different outputs, or
        swap banks a pass apart.
@@ -156,35 +156,35 @@ The cases below came from a second reading of the plan.
        instance.
      - column simulation (four instances give bit-identical results from
        the same ADC words)
-   * - 14
+   * - C2
      - The outputs of a pass come a few cycles apart, so two points of
        length 1 could reach the ratio unit four cycles apart.
      - moderate
      - The outputs of a pass wait in a G-entry buffer and are released one
        every 4R cycles.
      - bench run ``test=strobes`` (strobes at the shortest spacing)
-   * - 15
+   * - C3
      - With an asynchronous reset on the logic behind the chain's pin
        registers, a partly cleared result could leave as valid.
      - serious
      - The whole sample domain uses the reset synchronized on both edges
        (finding 3).
      - bench run ``test=chain_reset``
-   * - 16
+   * - C4
      - A pulse-parameter write between a strobe and its pass left open
        whether the point used the old or new bank.
      - moderate
      - The write also cancels the swap that the strobe requested. The point
        still counts from that pass, with the active bank.
      - bench run ``test=swap``
-   * - 17
+   * - C5
      - A sample-domain reset while the master still holds config_req after
        config_ack made the sample side perform the access again.
      - moderate
      - The config side holds config_ack until config_req falls and issues no
        new request until then.
      - bench run ``test=resets``
-   * - 18
+   * - C6
      - Horizontal Metal5 straps over the core, joined to the Metal1 rails that
        run under them, fill Metal2 to Metal4 with via stacks along each strap
        and leave the global router no vertical track across the strip there.
@@ -193,3 +193,72 @@ The cases below came from a second reading of the plan.
        supply over the SRAMs only.
      - run 01 (global routing without overflow); sign-off ir figure of
        run 09 (0.05%)
+
+4 Release 1.1
+=============
+
+The plan of release 1.1 (clipping status, the CIC fix and spare cells, by ECO
+on release 1.0's routed database) was read against the requirements, the
+released RTL and flow, and sign-off's notes. The findings are listed below
+with the fix and the test or run that covers each. Run 10 is the sign-off of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 13
+     - The CIC output stage tests the rounding carry before the underflow,
+       so at R = 8 and CIC_SHIFT = 14 a comb output of -2^37 - 1 gives
+       +2^23 - 1 where the model gives -2^23. Every scaled value in
+       [-2^23 - 0.5, -2^23) does this (fault of release 1.0).
+     - serious
+     - The underflow is tested first, in the patch of release 1.1. Release
+       1.0 lists the fault as an erratum (specification, section 14.1).
+     - bench run ``test=cic_window``, which fails on release 1.0's RTL and
+       passes on release 1.1's; sign-off's bench and gate simulation of run 10
+   * - 14
+     - Clip flags taken beside the held lane results stay 1 after the host
+       disarms, and after sample_rst_n set the bit again at once.
+     - serious
+     - Each stage sends a one-cycle event qualified by the strobe of the
+       output that it completes, through registers reset by sample_rst_n.
+     - bench run ``test=rounding``: clears after disarming and after each
+       reset read 0, a clear in the cycle of a clip reads 1; every STATUS
+       read judged against the model
+   * - 15
+     - Spare scan flops with tied clocks fail the project's scan check, which
+       wants every scan flop on a chain with its SE on scan_en.
+     - serious
+     - Spares are named spare_*, and the floorplan and scan check leaves that
+       pattern out with its reason, counts the spares and fails if one sits
+       on a chain or a clock.
+     - ``make RELEASE=1.1 check-floorplan`` in run 10
+   * - 16
+     - A new flop on a late buf_2 leaf adds about 41 ps and can take the
+       leaf's sinks past the insertion window, and the frozen tree forbids
+       resizing.
+     - moderate
+     - A new register joins a near leaf with room under the fanout limit that
+       arrives by 2.60 ns at slow, one new register a leaf, and every sink of
+       each touched leaf is read after routing.
+     - ``make RELEASE=1.1 check_clocks`` at every corner and mode, and
+       sign-off's clocks check in run 10
+   * - 17
+     - The final stage fills every empty site, so the new cells cannot be
+       legalized.
+     - moderate
+     - The ECO removes the fill first and fills again at the end.
+     - sign-off's frozen check in run 10 (fill not counted as moved)
+   * - 18
+     - The cells_added goal left out hold cells, antenna diodes, the spares'
+       tie cells and the repeaters on event nets of up to 3.5 mm.
+     - moderate
+     - The goal is derived from every kind of added cell (specification,
+       section 14.6) and confirmed by a trial ECO run.
+     - sign-off's goals check in run 10

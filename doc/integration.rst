@@ -168,3 +168,54 @@ along the edge, from the south-west corner of the die to the centre of the
 pin.
 
 .. include:: pin_order.rst
+
+6 Release 1.1
+=============
+
+Release 1.1 is an ECO on the routed layout of release 1.0. For the chip it
+changes the items below and nothing else.
+
+* STATUS bits 5 to 7 (CIC_CLIPPED, FIR1_CLIPPED, FIR2_CLIPPED) record
+  clipping in each stage, as the interface specification gives them
+  (section 3.4). Release 1.0 reads them as 0, and its CIC output has the
+  erratum of the specification (section 14.1).
+* 630 spare cells in 30 groups along the strip (specification, section
+  14.5), for a later fix in metal alone.
+* The views are written from the ECO's layout. The LEF's outline, pins and
+  pin order equal those of release 1.0 (``make RELEASE=1.1 compare-views``),
+  so the chip's floorplan does not change.
+
+The corner SPEFs and the models of release 1.1 are extracted as sign-off
+defines its corners: one extraction at nominal with the kit's rules and the
+kit's cut resistances, then the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast corner, with the resistance left nominal. Release 1.0's
+views scaled resistance and capacitance together by 1.11 and 0.89, and its
+typical view came out at 0.90 of nominal, because the scaling steps of its
+extraction compounded. On release 1.0's own layout the release 1.1
+extraction reads the register clock 22 ps earlier at the slow corner (mean
+2.534 ns against 2.556 ns), 69 ps later at the typical corner and 23 ps later
+at the fast corner, and equals sign-off's own SPEF within 0.1 ps at every
+sink.
+
+The clock figures of release 1.1 (run 10), as the project's clock check reads
+them on the extracted layout, are listed below.
+
+===========================  ==============  ==============  ==============
+sample_clk (ns)              slow            typical         fast
+===========================  ==============  ==============  ==============
+every sink                   2.267 to 2.632  1.457 to 1.695  1.000 to 1.191
+registers                    2.471 to 2.632  1.597 to 1.695  1.099 to 1.191
+register mean                2.539           1.642           1.137
+SRAM lead on register mean   0.237 to 0.272  0.162 to 0.186  0.115 to 0.136
+skew over every sink         0.365           0.239           0.191
+clock gates' clock pins      1.468 to 2.062  0.973 to 1.345  0.696 to 0.944
+config_clk, every sink       1.090 to 1.110  0.716 to 0.730  0.505 to 0.515
+===========================  ==============  ==============  ==============
+
+The 55 new registers sit on leaves that arrived by 2.60 ns before the ECO,
+one new register a leaf, and read 2.496 to 2.576 ns at the slow corner after
+routing. Read with the same extraction, release 1.0's registers lay at 2.470
+to 2.631 ns with a mean of 2.534 ns at the slow corner, so the ECO moved the
+register range by 1 ps at either end and the mean by 5 ps.
+
+.. model-figures

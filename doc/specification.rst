@@ -134,6 +134,9 @@ with ``CIC_SHIFT`` from 0 to 60. The CIC gain is ``R^5``, so
 ``CIC_SHIFT = 5 log2 R`` gives unity gain for a power-of-two ratio. Samples
 ``iR`` to ``iR + R - 1`` form CIC block ``i``.
 
+Release 1.0 departs from this formula for scaled values in
+``[-2^23 - 0.5, -2^23)`` (erratum of section 14.1). Release 1.1 follows it.
+
 2.6 First FIR stage
 -------------------
 
@@ -747,3 +750,227 @@ The checks that read the layout run after it: ``make check-floorplan`` on
 the placed design, ``make check_clocks`` at every corner and mode, ``make
 scan``, ``make views`` and ``make check-views``, and the timing of two
 abutted instances on the models (``make abutment``) and flat.
+
+Release 1.1 adds one stage after these, the functional ECO of section 14.3,
+which starts from release 1.0's final database and writes its own under
+build/kinross_1_1/ (``make RELEASE=1.1 final``).
+
+14 Release 1.1
+==============
+
+Release 1.1 fixes the fault of release 1.0 given in section 14.1 and adds
+three sticky STATUS bits that record clipping in the CIC, FIR1 and FIR2
+stages, so that the host can flag a point of an overdriven port. The change
+is made as an ECO on release 1.0's routed database, whose RTL, scripts and
+layout stay as they are, and spare cells are placed along the strip while the
+base layers are open, so that a later fix can be made in metal alone.
+
+14.1 Erratum of release 1.0
+---------------------------
+
+The CIC output stage of release 1.0 tests the rounding carry before the
+underflow. Every scaled value in ``[-2^23 - 0.5, -2^23)`` therefore comes out
+as ``+2^23 - 1`` where section 2.5 gives ``-2^23``. For example, at
+``R = 8`` and ``CIC_SHIFT = 14`` a comb output of ``-2^37 - 1`` shifts to
+``-8,388,609`` with a remainder above one half, rounds up to ``-2^23``, and
+release 1.0 gives ``0x7FFFFF`` in place of ``0x800000``. Only a channel
+driven to the negative rail meets it, and the point then holds a full-scale
+sign error. Release 1.1 tests the underflow first.
+
+14.2 Clipping status
+--------------------
+
+CIC_CLIPPED, FIR1_CLIPPED and FIR2_CLIPPED (STATUS bits 5 to 7) are set when
+an output of their stage that is produced while RUNNING is 1 takes the
+saturating branch, that is, when its value after rounding half even lies
+outside ``-2^23`` to ``2^23 - 1``. The interface specification (section 3.4)
+gives the fixed delay of three cycles from the output to the bit, the clear
+by writing 1, the resets and the case of a clip that meets a clearing write.
+
+Each stage sends a clip as a one-cycle event, qualified by the strobe of the
+output that it completes, never as a level taken from a held result, because
+the lane results hold between captures and have no reset. Every register on
+the event path is reset by the synchronized sample reset. The events travel
+as listed below.
+
+==========================  ===========================================  =====
+Register                    Work                                         Cycle
+==========================  ===========================================  =====
+cic.clip_event              round strobe AND saturated, per channel      p
+front.cic_clip_event        OR of the four channels, AND RUNNING         p + 1
+registers.cic_clip_arrival  one more register midway along the strip     p + 2
+lane.fir1_clip_event        capture AND saturated, per lane (also FIR2)  p
+lanes.fir1_clip_event       OR of the group's lanes, AND RUNNING         p + 1
+filter.fir1_clip_event      OR of the four groups                        p + 2
+registers.cic_clipped       sticky bit (also FIR1, FIR2), set wins       p + 3
+==========================  ===========================================  =====
+
+The patch adds 55 registers (section 14.4) and changes the next state of
+99: the 24 result bits of each CIC channel, whose tests change order, and
+bits 5 to 7 of the read data. A CIC scaled value of exactly ``-2^23 - 1``
+rounds onto the range and does not clip, which ``scaled_one_below`` flags
+beside the other scale flags.
+
+14.3 ECO stage
+--------------
+
+The patch (eco/release_1_1.patch) changes the RTL, the reference model and
+the testbench. make applies it to a copy of the sources under build/eco/ and
+synthesizes that copy with the script of release 1.0. The ECO stage
+(eco_patch.py for the netlist, eco.tcl for the layout) then works on release
+1.0's final database, which make rebuilds exactly from the committed scripts.
+
+===========  =====================================================================
+Step         Work
+===========  =====================================================================
+netlist      compares every register's next state in the new netlist with
+             release 1.0's layout netlist, by structure, simulation and SAT;
+             copies the fan-in cones of the new and changed registers, paired
+             by register name, and reuses start nets of the same function
+fill         removes every fill cell, since the start layout has no free site
+patch        adds the copied gates and registers (as scan flops), reconnects
+             the changed registers' inputs, and removes the gates that then
+             drive nothing
+placement    legalizes the new cells in free sites with every start cell
+             locked, each at the mean of what it connects to
+clock        joins each new register to the nearest sample_clk leaf with room
+             under the fanout limit of 8 that arrives by ECO_CLOCK_LEAF_LATEST
+             (2.60 ns, slow, extracted), one new register a leaf, and places the
+             register within ECO_CLOCK_REACH (50 um) of it
+scan         stitches each new flop into the nearest link of a chain of its
+             clock that stays within the floorplan check's 1% balance
+spares       places the groups of section 14.5, inputs and clocks tied low
+repair       buffers and sizes the new nets and cells only; start cells are
+             dont_touch
+route        destroys the touched nets' wires, routes them globally and
+             incrementally, repairs antennas and hold on the extracted start
+             wires and the new nets' estimates, and routes in detail with no
+             violation
+finish       puts the fill back, gives the start cells their status and
+             dont_touch again, writes the reports, the chain report and the
+             netlist
+===========  =====================================================================
+
+The stage never moves, resizes or removes a start cell other than the dead
+gates. Sign-off's frozen check holds ports, pins, pin order, outline,
+placement and clock tree against release 1.0's final layout, with the new
+sinks, the spare flops and the removed gates excepted, and its goals hold
+``cells_moved`` at 0 and ``cells_added`` at the count of section 14.6.
+
+14.4 New registers
+------------------
+
+The 55 registers are the four ``clip_event`` and four ``scaled_one_below``
+registers of the CIC channels, ``front.cic_clip_event``, the 32 lane and
+eight group events of FIR1 and FIR2, the two strip-wide events of the filter
+engine, and ``cic_clip_arrival`` and the three sticky bits in the register
+file. All are on the plain sample clock with the synchronized sample reset.
+
+14.5 Spare cells
+----------------
+
+Spare cells are placed in groups of the same kinds along the whole strip,
+one every ``ECO_SPARE_PITCH`` (300 um) in each half of the core height.
+Their inputs and clock pins are tied low, they are dont_touch, their names
+begin with ``spare_``, and they sit on no scan chain and no clock, so the
+floorplan and scan check leaves them out and counts them. The table is
+generated by ``make RELEASE=1.1 spare-table`` from the ECO stage's reports.
+
+.. include:: spare_cells.rst
+   :start-after: .. kinds-begin
+   :end-before: .. kinds-end
+
+.. include:: spare_cells.rst
+   :start-after: .. places-begin
+   :end-before: .. places-end
+
+14.6 Added cells
+----------------
+
+The goal on ``cells_added`` is derived below from every kind of cell that the
+ECO adds, with the count of the ECO stage in run 10 beside each. The
+allowance covers the repair's spread between layouts, not a change of the
+patch. Sign-off counted 1,372 added cells in run 10, because it leaves the
+five antenna diodes out of the count.
+
+=================================  =====  ==========  ===============================
+Kind                               Run    Allowance   Basis
+=================================  =====  ==========  ===============================
+copied gates of the new and        471    500         fixed by the resynthesized
+changed registers' cones                              netlist
+new registers                      55     55          section 14.4
+tie cells of the new logic         0      10          constants in the copied cones
+spare cells                        480    480         30 groups of 16
+spare tie cells                    150    150         30 groups of 5
+repeaters on the new and touched   216    300         event nets up to 3.5 mm
+nets
+hold cells                         0      100         hold met before repair in run 10
+antenna diodes                     5      20          long new nets
+total                              1,377  1,615
+=================================  =====  ==========  ===============================
+
+15 Verification
+===============
+
+The testbench (tb/) drives one instance through its ports only, and checks
+every result word against the reference model (model/), through expected
+results that the model writes into tests/cases/. Sign-off runs it in
+Verilator, with coverage and mutants, on the RTL and on the synthesized
+netlist. Unit benches, a four-instance column, a four-state run, the scan
+shift of every chain on the routed netlist and the equivalence of the routed
+netlist with the RTL complete it.
+
+For release 1.1 the patch adds to the model the three clipping bits and the
+CIC output of section 2.5, and the testbench compares every STATUS read with
+the model. The runs added by the patch are listed below.
+
+=================  ==============================================================
+Run                What it adds for release 1.1
+=================  ==============================================================
+``cic_window``     comb outputs of ``-2^37 - 1`` to ``-2^37 - 2^13`` at ``R = 8``
+                   and ``CIC_SHIFT = 14`` with the edges of the window and an
+                   output that rounds exactly to ``2^23 - 1``, each compared in
+                   the point's result, with CIC_CLIPPED read as 0; it fails on
+                   release 1.0's RTL
+``rounding``       the CIC window again, then clips just outside it; lone CIC
+                   clips with a clearing write two edges before, at and one edge
+                   after the edge that sets the bit, and reads one edge before
+                   and at the first edge that sees it; a clip at each stage in
+                   each of the four channels alone, each read, cleared and read
+                   again; disarm, read, clear and read; config_rst_n twice with
+                   a read and a clearing write in the first cycle after each;
+                   sample_rst_n during chain traffic and reads, with a clearing
+                   write and a read in the first cycle after it
+every run          every STATUS read judged against the model's clip events,
+                   with the bits cleared before arming and read after disarming
+=================  ==============================================================
+
+Three mutants of release 1.0 survived its bench and are treated below.
+
+* Mutant 22 (``register_port``, the held fields load at every config_clk
+  edge while the request is high). The master holds config_write,
+  config_addr and config_wdata from raising config_req until config_ack is
+  high, so a reload while they are stable changes nothing. The sample side
+  uses them at the edge at which it performs the access, the third sample_clk
+  edge after the request's first config_clk edge, at most 24 ns later and so
+  before the next config_clk edge at 40 ns. After config_ack rises the
+  request level is already low, and a config reset clears the level at once.
+  No master that keeps the port's rules at the specified clocks can see the
+  mutation.
+* Mutant 23 (the history SRAM reads during writes, so it writes through).
+  The sequencer writes the history only in cycles without a FIR2 stream
+  step, and the read data reaches the lanes in the slot of the write cycle,
+  in which every group does FIR1 work and ignores the history sample. Every
+  FIR2 step reads its own word first. The mutation shows only in the SRAM's
+  power, not at the ports.
+* Mutant 94 (group 1's ``sum_valid`` set instead of cleared while clear is
+  high). Clear lasts many cycles, so the group's control word settles to its
+  clear state (FIR1, accumulator 0, load, no completion). The forced
+  ``sum_valid`` then only loads accumulator 0 with one product in the first
+  cycle after clear falls and raises no completion, and the group's first real
+  job loads accumulator 0 again before any completion. No result and no clip
+  event changes.
+
+Each mutation was applied by hand to a copy of the release 1.1 RTL, and
+every run of the release 1.1 bench still passed.
+
