@@ -218,4 +218,23 @@ routing. Read with the same extraction, release 1.0's registers lay at 2.470
 to 2.631 ns with a mean of 2.534 ns at the slow corner, so the ECO moved the
 register range by 1 ps at either end and the mean by 5 ps.
 
-.. model-figures
+The models' main figures at the slow corner change as listed below (run 10
+against run 09). Part of each change comes from the new extraction.
+
+==================  ===========  ===========
+Arc (slow, ns)      Release 1.0  Release 1.1
+==================  ===========  ===========
+setup, largest      1.905        1.921
+hold, largest       2.017        2.001
+clock to output     5.858        5.851
+minimum period      7.467        7.696
+clock tree, latest  2.598        2.579
+==================  ===========  ===========
+
+The minimum period grows with the new CIC flag's path (section 14.2 of the
+specification). The ECO's antenna repair wired config_req, config_addr[0],
+[1] and [3] and config_wdata[22] again, which moved their setup arcs by up to
+0.42 ns and their hold arcs by up to 0.38 ns at the slow corner, far inside
+the register port's 16 ns budget. At the typical corner most arcs grow by
+about 5%, because release 1.0's typical view was extracted at 0.90 of
+nominal.

@@ -113,3 +113,12 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,850,950
+   * - 10
+     - 23a42e2
+     - release 1.1, ECO, whole sign-off
+     - +0.306
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 2,869,530
