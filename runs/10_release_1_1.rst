@@ -183,12 +183,31 @@ Both lie far inside the budgets (8 ns, and 16 ns for the register port).
 At the typical corner the arcs grow by about 5% because release 1.0's
 typical view was extracted at 0.90 of nominal.
 
-6 Extra DRC rule sets
+6 CIC window case
+=================
+
+The patch's bench run ``test=cic_window`` was run once by itself on release
+1.0's RTL and once on release 1.1's, each through sign-off's bench check
+with a copy of the patched copy's design description whose RTL list and
+plusargs were changed to that run alone.
+
+.. code-block:: text
+
+   release 1.0 RTL  FAIL  bench  0 of 1: BENCH FAIL: cic_window: point 0 (cycle 1426):
+                          expected data 0x32d7e9003efffffe tag 0x40,
+                          seen data 0x3e80659e3fb1d4c3 tag 0x40
+   release 1.1 RTL  PASS  bench  5 of 5
+
+On release 1.1's synthesized and final netlists the same segment runs inside
+``test=rounding``, which passed in sign-off's gate simulation of both
+(``synth/test=rounding`` and ``final/test=rounding``).
+
+7 Extra DRC rule sets
 =====================
 
 .. drc-extra-result
 
-7 Not checked
+8 Not checked
 =============
 
 The equivalence of the kept products rests on the own proof, not on
