@@ -726,6 +726,9 @@ Stage       Script              Work
                                 routed again
 6_final     finish.tcl          fill cells, supply connections, netlist; GDS
                                 merged from the DEF (merge_gds.py)
+6_final     eco_patch.py,       release 1.1 only: the functional ECO on release
+(1.1)       eco.tcl             1.0's 6_final (section 14.3), under
+                                build/kinross_1_1/
 ==========  ==================  =================================================
 
 The corner parasitics of a routed stage (``STAGE_slow.spef``, ``_typ`` and
