@@ -943,7 +943,10 @@ Run                What it adds for release 1.1
                    again; disarm, read, clear and read; config_rst_n twice with
                    a read and a clearing write in the first cycle after each;
                    sample_rst_n during chain traffic and reads, with a clearing
-                   write and a read in the first cycle after it
+                   write and a read in the first cycle after it; each bit
+                   cleared alone while the others are set (``clip_clears``);
+                   words that would clip the CIC while the receiver is armed
+                   and waits for its trigger, read as no clip (``clip_armed``)
 every run          every STATUS read judged against the model's clip events,
                    with the bits cleared before arming and read after disarming
 =================  ==============================================================
@@ -976,4 +979,29 @@ Three mutants of release 1.0 survived its bench and are treated below.
 
 Each mutation was applied by hand to a copy of the release 1.1 RTL, and
 every run of the release 1.1 bench still passed.
+
+The new logic was also mutated by hand, one change at a time, and run on
+``test=rounding`` and ``test=traffic_resets``. A clear that wins over a clip,
+a missing arrival register, a CIC value of ``-2^23 - 1`` that clips, a FIR2
+event taken on the FIR1 capture, a bit that no write clears and the release
+1.0 order of the CIC tests were caught. A write of 1 to CIC_CLIPPED that also
+cleared FIR1_CLIPPED survived, and the case ``clip_clears`` (each bit cleared
+alone while the others are set) now catches it. Two mutations cannot be seen
+at the ports:
+
+* The ``running`` term of the CIC event in the front end removed. The input
+  capture opens no gate and ends no CIC block before the restart, and every
+  CIC strobe is held by ARM, so a CIC output exists only while RUNNING is 1.
+  A property check of the front end (``cic_valid`` implies ``running``) passed,
+  and failed on a copy whose last-sample strobe ignored the restart. The case
+  ``clip_armed`` drives words that would clip while the receiver is armed and
+  waits for its trigger, and reads CIC_CLIPPED as 0.
+
+* The ``running`` term of a lane group's FIR events removed. The group's
+  pipeline is cleared one cycle after RUNNING falls, so without the term
+  only an output completed in the cycle in which RUNNING falls, or the one
+  after it, would count. The interface leaves the cycle in which RUNNING falls
+  after a write of ARM = 0 open, and the register port's handshake cannot
+  place a read on that cycle, so no legal sequence at the ports can tell
+  the two apart.
 
