@@ -202,6 +202,17 @@ On release 1.1's synthesized and final netlists the same segment runs inside
 ``test=rounding``, which passed in sign-off's gate simulation of both
 (``synth/test=rounding`` and ``final/test=rounding``).
 
+After this run, nine mutations of the new logic were applied by hand, each
+run on ``test=rounding`` and ``test=traffic_resets``. Six were caught. A
+write of 1 to CIC_CLIPPED that also cleared FIR1_CLIPPED survived and gained
+the case ``clip_clears`` (commit 1e386de), which catches it. The other two
+cannot be seen at the ports, as the specification's verification section
+shows: without the ``running`` term of the CIC event, because no CIC output
+exists before the restart (the case ``clip_armed`` checks that outcome),
+and without that of a lane group's FIR events, because only an output in the
+cycle in which RUNNING falls would differ. Run 10's bench ran before the two
+new cases.
+
 7 Extra DRC rule sets
 =====================
 
