@@ -216,7 +216,22 @@ new cases.
 7 Extra DRC rule sets
 =====================
 
-.. drc-extra-result
+``make drc-extra`` ran sign-off's DRC check once on release 1.1's GDS
+(the layout of run 10) with the kit's extra rule sets switched on
+(``decks.extra_rules = true``, four jobs), in the background from 10:19.
+Sign-off splits them into six parts. Parts 1 to 5 ended without an error
+(98 rules, 12 to 48 minutes each):
+
+.. code-block:: text
+
+   extra1  Number of DRC errors for maximum rule set: 0   745 s
+   extra2  Number of DRC errors for maximum rule set: 0  1962 s
+   extra3  Number of DRC errors for maximum rule set: 0  1879 s
+   extra4  Number of DRC errors for maximum rule set: 0  2899 s
+   extra5  Number of DRC errors for maximum rule set: 0  1021 s
+
+Part 0, the largest (181 rules), had not ended after 90 minutes, when this
+record was written, and the run had given no verdict.
 
 8 Not checked
 =============
