@@ -230,7 +230,7 @@ Sign-off splits them into six parts. Parts 1 to 5 ended without an error
    extra4  Number of DRC errors for maximum rule set: 0  2899 s
    extra5  Number of DRC errors for maximum rule set: 0  1021 s
 
-Part 0, the largest (181 rules), had not ended after 90 minutes, when this
+Part 0, the largest (181 rules), had not ended after 80 minutes, when this
 record was written, and the run had given no verdict.
 
 8 Not checked
