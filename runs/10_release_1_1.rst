@@ -230,8 +230,10 @@ Sign-off splits them into six parts. Parts 1 to 5 ended without an error
    extra4  Number of DRC errors for maximum rule set: 0  2899 s
    extra5  Number of DRC errors for maximum rule set: 0  1021 s
 
-Part 0, the largest (181 rules), had not ended after 80 minutes, when this
-record was written, and the run had given no verdict.
+Part 0, the largest (181 rules), had not ended after 111 minutes. The run
+was then stopped, without a verdict, to leave the memory to the release run
+beside it, whose first attempt the system had stopped for lack of memory
+while all six parts ran.
 
 8 Not checked
 =============
