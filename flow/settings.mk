@@ -27,6 +27,8 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release 1.0 is built from the committed sources. Release 1.1 is an ECO on
 # release 1.0's final database, from a copy of the sources under build/ with
 # the patch in eco/ applied.
+# The source list follows the release alone, because make exports it and a
+# recursive make for the other release would otherwise inherit it.
 export RELEASE           ?= 1.0
 export START_DIR          = build/$(DESIGN)
 export ECO_PATCH          = eco/release_1_1.patch
@@ -35,10 +37,10 @@ export ECO_DESIGN         = build/eco/design.json
 
 ifeq ($(RELEASE),1.0)
 export BUILD_DIR          = build/$(DESIGN)
-export RTL_FILES         ?= $(SOURCE_RTL_FILES)
+export RTL_FILES          = $(SOURCE_RTL_FILES)
 else ifeq ($(RELEASE),1.1)
 export BUILD_DIR          = build/$(DESIGN)_1_1
-export RTL_FILES         ?= $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
+export RTL_FILES          = $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
