@@ -122,3 +122,12 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,869,530
+   * - 11
+     - 9463eeb, 15a9cb5
+     - both releases from a clean checkout
+     - +0.533 (1.0)
+     - 0
+     - +0.027 (1.0)
+     - 0
+     - 0
+     - 2,850,950 (1.0)
