@@ -125,9 +125,9 @@ written, which that commit holds in their final form.
    * - 11
      - 9463eeb, 15a9cb5
      - both releases from a clean checkout
-     - +0.533 (1.0)
+     - +0.533 / +0.306
      - 0
-     - +0.027 (1.0)
+     - +0.027 / +0.027
      - 0
      - 0
-     - 2,850,950 (1.0)
+     - 2,850,950 / 2,869,530
