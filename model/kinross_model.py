@@ -28,6 +28,21 @@ MIXER_SHIFT       = 9
 CAPTURE_DELAY     = 3
 QUIET_NAN         = 0x7FC00000
 
+# Clipping status: STATUS bits, the delay D of the interface specification,
+# and the cycle in which each stage's output register first holds an output.
+# CIC output i is produced CIC_OUTPUT_LATENCY cycles after the capture of the
+# last word of its block. FIR outputs are produced a number of cycles after
+# the schedule model's completing job that lies within the given bounds,
+# because the schedule model is not cycle-exact.
+CIC_CLIPPED        = 5
+FIR1_CLIPPED       = 6
+FIR2_CLIPPED       = 7
+CLIP_STAGES        = ("cic", "fir1", "fir2")
+CLIP_DELAY         = 3
+CIC_OUTPUT_LATENCY = 26
+FIR1_OUTPUT_BOUNDS = (28, 38)
+FIR2_OUTPUT_BOUNDS = (35, 43)
+
 CORDIC_START      = 79590
 CORDIC_LIMIT      = 131071
 CORDIC_ANGLES     = (32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
@@ -101,6 +116,24 @@ def sat24(v):
     return min(max(v, SAMPLE_MINIMUM), SAMPLE_MAXIMUM)
 
 
+def saturate(v):
+    """Return (sat24(v), clipped), clipped when saturation changes v.
+
+    The underflow is tested first, so a value that rounds to -2^23 exactly
+    is kept as it is and does not clip.
+    """
+    if v < SAMPLE_MINIMUM:
+        return SAMPLE_MINIMUM, True
+    if v > SAMPLE_MAXIMUM:
+        return SAMPLE_MAXIMUM, True
+    return v, False
+
+
+def cic_output(comb, shift):
+    """Return (x, clipped) for one 84-bit comb output and CIC_SHIFT."""
+    return saturate(rhe(signed(comb, CIC_BITS), shift))
+
+
 def divide_half_even(numerator, denominator):
     """numerator / denominator rounded to nearest, ties to even (denominator > 0)."""
     quotient, remainder = divmod(numerator, denominator)
@@ -125,8 +158,10 @@ def _wrap_array(values, bits):
     return ((values + offset) & ((1 << bits) - 1)) - offset
 
 
-def _round_sample_array(sums):
+def _round_sample_array(sums, clipped=None):
     rounded = _rhe_array(_wrap_array(sums, ACCUMULATOR_BITS), FRACTION_BITS)
+    if clipped is not None:
+        clipped.extend(((rounded < SAMPLE_MINIMUM) | (rounded > SAMPLE_MAXIMUM)).tolist())
     return np.clip(rounded, SAMPLE_MINIMUM, SAMPLE_MAXIMUM)
 
 
@@ -183,8 +218,11 @@ def _mixer_array(d, c, s):
 # Decimating filters
 # --------------------------------------------------------------------------
 
-def cic(samples, ratio, shift):
-    """Return x[i] for every complete block of one channel's samples."""
+def cic(samples, ratio, shift, clipped=None):
+    """Return x[i] for every complete block of one channel's samples.
+
+    A list passed as clipped receives one flag per output.
+    """
     mask = (1 << CIC_BITS) - 1
 
     # Integrators wrap at 84 bits, so reducing once at the decimation
@@ -199,20 +237,23 @@ def cic(samples, ratio, shift):
         decimated = [(value - previous) & mask
                      for value, previous in zip(decimated, [0] + decimated[:-1])]
 
-    return [sat24(rhe(signed(value, CIC_BITS), shift)) for value in decimated]
+    outputs = [cic_output(value, shift) for value in decimated]
+    if clipped is not None:
+        clipped.extend(flag for _, flag in outputs)
+    return [value for value, _ in outputs]
 
 
-def fir1(x, h1):
+def fir1(x, h1, clipped=None):
     """Return y1[m] for every m with x[2m] present."""
     samples = np.asarray(x, dtype=np.int64)
     taps = np.asarray(h1, dtype=np.int64)
     if samples.size == 0:
         return []
     sums = np.convolve(samples, taps)[:samples.size:2]
-    return _round_sample_array(sums).tolist()
+    return _round_sample_array(sums, clipped).tolist()
 
 
-def fir2(y1, c_stream, length):
+def fir2(y1, c_stream, length, clipped=None):
     """Return y2[j] for every j with y1[2j] present (c_stream in stream order)."""
     if len(c_stream) < length:
         raise ValueError("bank holds fewer than FIR2_LENGTH coefficients")
@@ -221,7 +262,7 @@ def fir2(y1, c_stream, length):
     if samples.size == 0:
         return []
     sums = np.convolve(samples, taps)[:samples.size:2]
-    return _round_sample_array(sums).tolist()
+    return _round_sample_array(sums, clipped).tolist()
 
 
 # --------------------------------------------------------------------------
@@ -386,11 +427,14 @@ class Receiver:
                 max(number + 1, 2 * len(self._pass_starts)))
         return restart + self._pass_starts[number] + self.pass_offset
 
-    def run(self, adc_reference, adc_test, trigger_cycles, strobe_cycles, banks=()):
+    def run(self, adc_reference, adc_test, trigger_cycles, strobe_cycles, banks=(),
+            initial_bank=None):
         """Return y2, points and aborts for one run of the bench.
 
         banks holds (coefficients, pending_from_cycle) or
         (coefficients, pending_from_cycle, cancel_cycle) events in order.
+        initial_bank holds the coefficients of the active bank before the
+        first swap, or None when that bank is undefined.
         """
         config = self.config
         ratio_value = config["cic_ratio"]
@@ -398,7 +442,8 @@ class Receiver:
         groups = self.groups
         cycles = min(len(adc_reference), len(adc_test))
         result = {"restart_cycle": None, "x": [], "y1": [], "y2": [],
-                  "points": [], "aborts": 0, "swaps": [], "refused": self.refused()}
+                  "points": [], "aborts": 0, "swaps": [], "refused": self.refused(),
+                  "clipped": {stage: [] for stage in CLIP_STAGES}}
 
         triggers = [cycle for cycle in self.delayed_triggers(trigger_cycles) if cycle < cycles]
         if result["refused"] or not triggers:
@@ -420,10 +465,15 @@ class Receiver:
         # Mixers and filters
         cosine, sine = (np.asarray(values, np.int64) for values in nco(config["nco_frequency"], count))
         mixed = [*_mixer_array(reference, cosine, sine), *_mixer_array(test, cosine, sine)]
-        x = [cic(channel.tolist(), ratio_value, config["cic_shift"]) for channel in mixed]
-        y1 = [fir1(channel, config["fir1"]) for channel in x]
+        x_clipped = [[] for _ in mixed]
+        y1_clipped = [[] for _ in mixed]
+        x = [cic(channel.tolist(), ratio_value, config["cic_shift"], flags)
+             for channel, flags in zip(mixed, x_clipped)]
+        y1 = [fir1(channel, config["fir1"], flags) for channel, flags in zip(x, y1_clipped)]
         result["x"] = list(zip(*x))
         result["y1"] = list(zip(*y1))
+        result["clipped"]["cic"] = [any(flags) for flags in zip(*x_clipped)]
+        result["clipped"]["fir1"] = [any(flags) for flags in zip(*y1_clipped)]
 
         # Strobes, swaps and points
         events = []
@@ -500,12 +550,23 @@ class Receiver:
             for later in range(number, passes):
                 bank_of_pass[later] = event
         y2 = np.zeros((4, outputs), dtype=np.int64)
-        for event in sorted(set(bank_of_pass) - {None}):
+        y2_clipped = np.zeros((4, outputs), dtype=bool)
+        defined = np.ones(outputs, dtype=bool)
+        for event in sorted(set(bank_of_pass), key=lambda event: -1 if event is None else event):
             selected = np.repeat(np.array([bank == event for bank in bank_of_pass]), groups)[:outputs]
+            if event is None and initial_bank is None:
+                defined[selected] = False
+                continue
+            coefficients = initial_bank if event is None else events[event][0]
             for channel in range(4):
-                values = np.asarray(fir2(y1[channel], events[event][0], length), np.int64)
+                flags = []
+                values = np.asarray(fir2(y1[channel], coefficients, length, flags), np.int64)
                 y2[channel, selected] = values[selected]
+                y2_clipped[channel, selected] = np.asarray(flags, dtype=bool)[selected]
         result["y2"] = [tuple(column) for column in y2.T.tolist()]
+        result["clipped"]["fir2"] = [bool(flag) if known else None
+                                     for flag, known in zip(y2_clipped.any(axis=0).tolist(),
+                                                            defined.tolist())]
 
         # Averager and ratio unit
         sequence = 0
@@ -532,3 +593,76 @@ class Receiver:
             sequence += 1
         result["aborts"] = aborts
         return result
+
+    def clip_events(self, result):
+        """Return the clipping events of a run as (bit, first, last, certain).
+
+        A STATUS read performed at the edge that ends bench cycle c - 1, in
+        the bench's count of edges, sees the event for every c from last on
+        and never before first. certain is False for a FIR2 output of an
+        undefined bank, which may or may not clip.
+        """
+        restart = result["restart_cycle"]
+        if restart is None:
+            return []
+        ratio_value = self.config["cic_ratio"]
+        clipped = result["clipped"]
+        fir1_cycles, fir2_cycles = schedule.completion_cycles(
+            ratio_value, self.config["fir2_length"], self.lanes,
+            len(clipped["fir1"]), len(clipped["fir2"]))
+        events = []
+        for index, flag in enumerate(clipped["cic"]):
+            if flag:
+                cycle = restart + index * ratio_value + ratio_value - 1 + CIC_OUTPUT_LATENCY + CLIP_DELAY
+                events.append((CIC_CLIPPED, cycle, cycle, True))
+        for bit, flags, cycles, bounds in ((FIR1_CLIPPED, clipped["fir1"], fir1_cycles, FIR1_OUTPUT_BOUNDS),
+                                           (FIR2_CLIPPED, clipped["fir2"], fir2_cycles, FIR2_OUTPUT_BOUNDS)):
+            for flag, cycle in zip(flags, cycles):
+                if flag is not False:
+                    base = restart + cycle + self.pass_offset + CLIP_DELAY
+                    events.append((bit, base + bounds[0], base + bounds[1], flag is True))
+        return sorted(events, key=lambda event: (event[1], event[0]))
+
+
+class ClipStatus:
+    """The three clipping bits as the host reads them.
+
+    Edges are counted as the testbench counts them. An event seen from edge
+    v sets its bit at edge v - 1. A clear performed at edge w makes the bit
+    read 0 from edge w + 1, except that a set at edge w itself wins. A
+    sample reset before edge r clears the bits, and events recorded before
+    it never set them from edge r on.
+    """
+
+    ALL_BITS = (1 << CIC_CLIPPED) | (1 << FIR1_CLIPPED) | (1 << FIR2_CLIPPED)
+
+    def __init__(self):
+        self.events = []
+        self.clears = []
+
+    def set(self, bit, visible):
+        self.events.append((bit, visible, None))
+
+    def clear(self, mask, edge):
+        self.clears.append((mask, edge))
+
+    def reset(self, edge):
+        self.events = [(bit, visible, edge if until is None else until)
+                       for bit, visible, until in self.events]
+        self.clears.append((self.ALL_BITS, edge - 1))
+
+    def read(self, edge):
+        value = 0
+        for bit in (CIC_CLIPPED, FIR1_CLIPPED, FIR2_CLIPPED):
+            cleared = max((w for mask, w in self.clears if mask >> bit & 1 and w < edge),
+                          default=None)
+            for event_bit, visible, until in self.events:
+                if event_bit != bit or visible > edge:
+                    continue
+                if cleared is not None and visible <= cleared:
+                    continue
+                if until is not None and edge >= until:
+                    continue
+                value |= 1 << bit
+                break
+        return value

@@ -49,6 +49,8 @@ def simulate(ratio, length, lanes=16, blocks=16,
     max_lag = 0
     newest_written = -1
     history_overrun = False
+    fir1_completions = {}
+    fir2_completions = {}
     cycle = 0
 
     while True:
@@ -83,6 +85,8 @@ def simulate(ratio, length, lanes=16, blocks=16,
         # Lane slots
         for group in range(groups):
             if step is not None and 2 * group <= step < 2 * group + length:
+                if step == 2 * group + length - 1:
+                    fir2_completions[pass_number * groups + group] = cycle
                 if period >= 0:
                     fir2_slots[period][group] += 1
                     products[period] += LANES_PER_GROUP
@@ -92,6 +96,7 @@ def simulate(ratio, length, lanes=16, blocks=16,
                 continue
             if done[group] % JOBS_PER_CIC == 0 and (2 * group - index) % (2 * groups) == 0:
                 heapq.heappush(waiting_writes, (cycle + fir1_latency, index // 2))
+                fir1_completions[index // 2] = cycle
             done[group] += 1
             if period >= 0:
                 fir1_slots[period][group] += 1
@@ -126,6 +131,8 @@ def simulate(ratio, length, lanes=16, blocks=16,
         "max_lag":                max_lag,
         "overflow":               max_lag > BUFFER_DEPTH,
         "history_overrun":        history_overrun,
+        "fir1_completions":       fir1_completions,
+        "fir2_completions":       fir2_completions,
     }
 
 
@@ -145,6 +152,37 @@ def pass_starts(ratio, length, lanes, count, **latencies):
         else:
             starts += [starts[-1] + period * (number + 1) for number in range(count - simulated)]
     return starts
+
+
+def completion_cycles(ratio, length, lanes, fir1_count, fir2_count, **latencies):
+    """Return the cycles of the jobs that complete y1[0..] and y2[0..].
+
+    A FIR1 output completes with its tap-0 job and a FIR2 output with its
+    group's last stream step. Outputs beyond the simulated passes repeat
+    those of the settled schedule, one pass period (2G FIR1 and G FIR2
+    outputs) later each period.
+    """
+    groups = lanes // 4
+    period = ratio * lanes
+    passes = min(48, fir2_count // groups + 2)
+    result = simulate(ratio, length, lanes, blocks=max(passes, 10), **latencies)
+    fir1 = result["fir1_completions"]
+    fir2 = result["fir2_completions"]
+    fir1_known = max(fir1)
+    fir2_known = max(fir2)
+
+    def extended(known, last, step, count):
+        cycles = []
+        for index in range(count):
+            if index in known and index <= last - 2 * step:
+                cycles.append(known[index])
+                continue
+            base = last - 2 * step + 1 + (index - (last - 2 * step + 1)) % step
+            cycles.append(known[base] + period * ((index - base) // step))
+        return cycles
+
+    return (extended(fir1, fir1_known, 2 * groups, fir1_count),
+            extended(fir2, fir2_known, groups, fir2_count))
 
 
 def main(arguments):

@@ -13,13 +13,15 @@ module cic_decimator (
     input  logic               sample_first,
     input  logic               sample_last,
     output logic signed [23:0] result,
-    output logic               result_valid
+    output logic               result_valid,
+    output logic               clip_event
 );
 
     localparam int WIDTH = 84;
     localparam int ORDER = 5;
     localparam logic signed [23:0] SAMPLE_MAXIMUM = 24'sh7FFFFF;
     localparam logic signed [23:0] SAMPLE_MINIMUM = 24'sh800000;
+    localparam logic signed [WIDTH-1:0] ONE_BELOW_MINIMUM = WIDTH'(SAMPLE_MINIMUM) - 1;
 
     // ------------------------------------------------------------------------
     // Stage flags
@@ -141,16 +143,35 @@ module cic_decimator (
         scaled_below <= shifted[WIDTH-1] && (shifted[WIDTH-2:23] != '1);
     end
 
+    // Flags the one value below the range that rounds up onto -2^23. It
+    // loads in every cycle, so at the round edge it still matches the scale
+    // registers, which took the same shifted value one edge earlier.
+    logic scaled_one_below;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            scaled_one_below <= 1'b0;
+        end else begin
+            scaled_one_below <= shifted == ONE_BELOW_MINIMUM;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Round and saturate to 24 bits
     // ------------------------------------------------------------------------
 
-    // Rounding up can carry an in-range positive value past 2^23 - 1, and
-    // a value below the range stays there, so only that carry is checked.
+    // The underflow is tested before the carry, because -2^23 - 1 rounding
+    // up also carries into bit 23 and lands on -2^23.
     logic [23:0] rounded;
     logic        round_clock;
+    logic        round_carry;
+    logic        saturated;
 
     assign rounded = scaled + 24'(scaled_up);
+    assign round_carry = !scaled[23] && rounded[23];
+    assign saturated = scaled_above
+                     || (scaled_below && !(scaled_one_below && scaled_up))
+                     || (!scaled_below && round_carry);
 
     clock_gate round_gate (
         .clock       (clock),
@@ -160,12 +181,21 @@ module cic_decimator (
     );
 
     always_ff @(posedge round_clock) begin
-        if (scaled_above || (!scaled[23] && rounded[23])) begin
-            result <= SAMPLE_MAXIMUM;
-        end else if (scaled_below) begin
+        if (scaled_below) begin
             result <= SAMPLE_MINIMUM;
+        end else if (scaled_above || round_carry) begin
+            result <= SAMPLE_MAXIMUM;
         end else begin
             result <= rounded;
+        end
+    end
+
+    // Clip event, one cycle with result_valid
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            clip_event <= 1'b0;
+        end else begin
+            clip_event <= round_strobe & arm & saturated;
         end
     end
 
@@ -175,5 +205,11 @@ module cic_decimator (
 
     clear_apart_from_strobe : assert property (@(posedge clock)
         !(comb_strobe[0] && comb_clear[0]));
+
+    clip_with_result : assert property (@(posedge clock)
+        !clip_event || result_valid);
+
+    one_below_is_below : assert property (@(posedge clock)
+        !(round_strobe && scaled_one_below) || scaled_below);
 
 endmodule

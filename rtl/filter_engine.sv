@@ -30,7 +30,9 @@ module filter_engine #(
     input  logic [7:0]            generator_high_address,
     input  logic [63:0]           generator_high_data,
     input  logic [63:0]           generator_high_mask,
-    output logic [63:0]           generator_high_read_data
+    output logic [63:0]           generator_high_read_data,
+    output logic                  fir1_clip_event,
+    output logic                  fir2_clip_event
 );
 
     localparam int GROUPS = LANES / 4;
@@ -57,6 +59,8 @@ module filter_engine #(
     logic [GROUPS-1:0]        fir2_done;
     logic [GROUPS-1:0][95:0]  fir1_results;
     logic [GROUPS-1:0][95:0]  fir2_results;
+    logic [GROUPS-1:0]        group_fir1_clip_event;
+    logic [GROUPS-1:0]        group_fir2_clip_event;
     logic [95:0]              history_samples;
 
     // CIC outputs, captured here and buffered in the middle of the lanes
@@ -322,8 +326,21 @@ module filter_engine #(
             .fir1_done          (fir1_done[group]),
             .fir2_done          (fir2_done[group]),
             .fir1_results       (fir1_results[group]),
-            .fir2_results       (fir2_results[group])
+            .fir2_results       (fir2_results[group]),
+            .fir1_clip_event    (group_fir1_clip_event[group]),
+            .fir2_clip_event    (group_fir2_clip_event[group])
         );
+    end
+
+    // Clip events of the groups, registered again before the long run east
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fir1_clip_event <= 1'b0;
+            fir2_clip_event <= 1'b0;
+        end else begin
+            fir1_clip_event <= |group_fir1_clip_event;
+            fir2_clip_event <= |group_fir2_clip_event;
+        end
     end
 
     // ========================================================================

@@ -5,7 +5,8 @@
 
 module fir_rounding (
     input  logic [47:0] sum,
-    output logic [23:0] result
+    output logic [23:0] result,
+    output logic        saturated
 );
 
     logic [30:0] quotient;
@@ -22,6 +23,7 @@ module fir_rounding (
 
     // Clamp to 24 bits
     assign in_range = (&rounded[31:23]) | ~(|rounded[31:23]);
+    assign saturated = ~in_range;
 
     always_comb begin
         if (in_range) begin

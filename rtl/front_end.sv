@@ -26,7 +26,8 @@ module front_end (
     output logic        cic_valid,
     output logic [95:0] cic_data,
     output logic        point_strobe,
-    output logic [17:0] strobe_block
+    output logic [17:0] strobe_block,
+    output logic        cic_clip_event
 );
 
     // Cycles from the gate output to the NCO output and through a mixer
@@ -140,6 +141,7 @@ module front_end (
     // ------------------------------------------------------------------------
 
     logic [3:0] channel_valid;
+    logic [3:0] channel_clip_event;
 
     for (genvar index = 0; index < 4; index++) begin : decimator
         cic_decimator cic (
@@ -152,11 +154,21 @@ module front_end (
             .sample_first (first_delay[FLAG_DELAY-1]),
             .sample_last  (last_delay[FLAG_DELAY-1]),
             .result       (cic_data[24*index +: 24]),
-            .result_valid (channel_valid[index])
+            .result_valid (channel_valid[index]),
+            .clip_event   (channel_clip_event[index])
         );
     end
 
     assign cic_valid = channel_valid[0];
+
+    // Clip events of the four channels, counted while running
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cic_clip_event <= 1'b0;
+        end else begin
+            cic_clip_event <= running & (|channel_clip_event);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Assertions

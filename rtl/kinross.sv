@@ -103,6 +103,9 @@ module kinross #(
     logic       point_active;
     logic       abort_event;
     logic       drop_event;
+    logic       cic_clip_event;
+    logic       fir1_clip_event;
+    logic       fir2_clip_event;
     logic [8:0] result_count;
 
     // Datapath
@@ -167,6 +170,9 @@ module kinross #(
         .point_active      (point_active),
         .abort_event       (abort_event),
         .drop_event        (drop_event),
+        .cic_clip_event    (cic_clip_event),
+        .fir1_clip_event   (fir1_clip_event),
+        .fir2_clip_event   (fir2_clip_event),
         .result_count      (result_count),
         .arm               (arm),
         .windowed          (windowed),
@@ -210,7 +216,8 @@ module kinross #(
         .cic_valid          (cic_valid),
         .cic_data           (cic_data),
         .point_strobe       (point_strobe),
-        .strobe_block       (strobe_block)
+        .strobe_block       (strobe_block),
+        .cic_clip_event     (cic_clip_event)
     );
 
     // MAC lanes, history and coefficient banks
@@ -239,7 +246,9 @@ module kinross #(
         .generator_high_address   (generator_high_address),
         .generator_high_data      (generator_high_data),
         .generator_high_mask      (generator_high_mask),
-        .generator_high_read_data (generator_high_read_data)
+        .generator_high_read_data (generator_high_read_data),
+        .fir1_clip_event          (fir1_clip_event),
+        .fir2_clip_event          (fir2_clip_event)
     );
 
     // Bank swap and cancel

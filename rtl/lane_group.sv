@@ -27,7 +27,9 @@ module lane_group #(
     output logic                  fir1_done,
     output logic                  fir2_done,
     output logic [95:0]           fir1_results,
-    output logic [95:0]           fir2_results
+    output logic [95:0]           fir2_results,
+    output logic                  fir1_clip_event,
+    output logic                  fir2_clip_event
 );
 
     logic              clear;
@@ -59,6 +61,8 @@ module lane_group #(
     logic              round_fir2;
     logic [1:0]        round_select;
     logic [4:0]        accumulator_clocks;
+    logic [3:0]        lane_fir1_clip_event;
+    logic [3:0]        lane_fir2_clip_event;
 
     // Control word from the sequencer
     always_ff @(posedge clock or negedge reset_n) begin
@@ -177,6 +181,7 @@ module lane_group #(
 
         mac_lane lane (
             .clock              (clock),
+            .reset_n            (reset_n),
             .accumulator_clocks (accumulator_clocks),
             .select_history     (control_fir2),
             .slot               (control_slot),
@@ -188,8 +193,21 @@ module lane_group #(
             .fir1_capture       (round_fir1),
             .fir2_capture       (round_fir2),
             .fir1_result        (fir1_results[24*channel +: 24]),
-            .fir2_result        (fir2_results[24*channel +: 24])
+            .fir2_result        (fir2_results[24*channel +: 24]),
+            .fir1_clip_event    (lane_fir1_clip_event[channel]),
+            .fir2_clip_event    (lane_fir2_clip_event[channel])
         );
+    end
+
+    // Clip events of the four lanes, counted while running
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fir1_clip_event <= 1'b0;
+            fir2_clip_event <= 1'b0;
+        end else begin
+            fir1_clip_event <= running & (|lane_fir1_clip_event);
+            fir2_clip_event <= running & (|lane_fir2_clip_event);
+        end
     end
 
 endmodule

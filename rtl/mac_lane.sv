@@ -5,6 +5,7 @@
 
 module mac_lane (
     input  logic                clock,
+    input  logic                reset_n,
     input  logic [4:0]          accumulator_clocks,
     input  logic                select_history,
     input  logic [1:0]          slot,
@@ -16,7 +17,9 @@ module mac_lane (
     input  logic                fir1_capture,
     input  logic                fir2_capture,
     output logic [23:0]         fir1_result,
-    output logic [23:0]         fir2_result
+    output logic [23:0]         fir2_result,
+    output logic                fir1_clip_event,
+    output logic                fir2_clip_event
 );
 
     logic        [23:0] sample;
@@ -27,6 +30,7 @@ module mac_lane (
     logic        [47:0] accumulators [5];
     logic        [47:0] completed;
     logic        [23:0] rounded;
+    logic               saturated;
 
     // Operand select
     always_ff @(posedge clock) begin
@@ -71,8 +75,9 @@ module mac_lane (
     assign completed = fir2_capture ? accumulators[4] : accumulators[{1'b0, round_select}];
 
     fir_rounding rounding (
-        .sum    (completed),
-        .result (rounded)
+        .sum       (completed),
+        .result    (rounded),
+        .saturated (saturated)
     );
 
     always_ff @(posedge clock) begin
@@ -83,5 +88,20 @@ module mac_lane (
             fir2_result <= rounded;
         end
     end
+
+    // Clip events, one cycle per captured output
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fir1_clip_event <= 1'b0;
+            fir2_clip_event <= 1'b0;
+        end else begin
+            fir1_clip_event <= fir1_capture & saturated;
+            fir2_clip_event <= fir2_capture & saturated;
+        end
+    end
+
+    // One rounding unit serves both captures.
+    captures_apart : assert property (@(posedge clock) disable iff (!reset_n)
+        !(fir1_capture && fir2_capture));
 
 endmodule

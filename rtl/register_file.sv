@@ -23,6 +23,9 @@ module register_file #(
     input  logic                  point_active,
     input  logic                  abort_event,
     input  logic                  drop_event,
+    input  logic                  cic_clip_event,
+    input  logic                  fir1_clip_event,
+    input  logic                  fir2_clip_event,
     input  logic [8:0]            result_count,
     output logic                  arm,
     output logic                  windowed,
@@ -253,6 +256,50 @@ module register_file #(
     end
 
     // ------------------------------------------------------------------------
+    // Clipping bits
+    // ------------------------------------------------------------------------
+
+    // The CIC event comes from the west end of the strip and takes one more
+    // register, placed midway, so all three bits follow their outputs by the
+    // same number of cycles. Here an event wins over a clearing write.
+    logic cic_clip_arrival;
+    logic cic_clipped;
+    logic fir1_clipped;
+    logic fir2_clipped;
+    logic status_write;
+
+    assign status_write = write_perform && held_address == STATUS_ADDRESS;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cic_clip_arrival <= 1'b0;
+            cic_clipped <= 1'b0;
+            fir1_clipped <= 1'b0;
+            fir2_clipped <= 1'b0;
+        end else begin
+            cic_clip_arrival <= cic_clip_event;
+
+            if (cic_clip_arrival) begin
+                cic_clipped <= 1'b1;
+            end else if (status_write && held_wdata[5]) begin
+                cic_clipped <= 1'b0;
+            end
+
+            if (fir1_clip_event) begin
+                fir1_clipped <= 1'b1;
+            end else if (status_write && held_wdata[6]) begin
+                fir1_clipped <= 1'b0;
+            end
+
+            if (fir2_clip_event) begin
+                fir2_clipped <= 1'b1;
+            end else if (status_write && held_wdata[7]) begin
+                fir2_clipped <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Read path
     // ------------------------------------------------------------------------
 
@@ -260,7 +307,8 @@ module register_file #(
     logic [31:0] read_value;
 
     assign status = {7'd0, result_count, dropped, point_active, active_bank, bank_pending,
-                     generator_refused, generator_busy, running, arm, 3'd0,
+                     generator_refused, generator_busy, running, arm,
+                     fir2_clipped, fir1_clipped, cic_clipped,
                      refused_slots, refused_length, refused_shift, refused_ratio, config_refused};
 
     always_comb begin

@@ -42,6 +42,11 @@ package kinross_bench_pkg;
     localparam int ACTIVE_BANK       = 13;
     localparam int POINT_ACTIVE      = 14;
     localparam int DROPPED           = 15;
+    localparam int CIC_CLIPPED       = 5;
+    localparam int FIR1_CLIPPED      = 6;
+    localparam int FIR2_CLIPPED      = 7;
+
+    localparam logic [31:0] CLIP_BITS = 32'h0000_00E0;
 
     typedef struct {
         logic [11:0] address;
@@ -91,10 +96,15 @@ package kinross_bench_pkg;
     localparam logic [7:0] RECORD_RESET   = 8'h0A;
     localparam logic [7:0] RECORD_MARK    = 8'h0B;
     localparam logic [7:0] RECORD_END     = 8'h0C;
+    localparam logic [7:0] RECORD_CLIP    = 8'h0D;
+    localparam logic [7:0] RECORD_RUN     = 8'h0E;
+    localparam logic [7:0] RECORD_SAMPLE  = 8'h0F;
+    localparam logic [7:0] RECORD_ACTION  = 8'h10;
 
     localparam int ADC_XORSHIFT       = 0;
     localparam int ADC_CYCLE_CODE     = 1;
     localparam int ADC_ZERO_REFERENCE = 2;
+    localparam int ADC_TABLE          = 3;
 
     localparam int RESET_SAMPLE = 1;
     localparam int RESET_CONFIG = 2;
@@ -103,6 +113,17 @@ package kinross_bench_pkg;
     localparam int MARK_SECOND_PHASE = 2;
     localparam int MARK_DISARM       = 3;
     localparam int MARK_ABORTS       = 4;
+    localparam int MARK_HORIZON      = 5;
+
+    localparam int ACTION_READ         = 1;
+    localparam int ACTION_CLEAR        = 2;
+    localparam int ACTION_DISARM       = 3;
+    localparam int ACTION_SAMPLE_RESET = 4;
+    localparam int ACTION_CONFIG_RESET = 5;
+    localparam logic [7:0] ACTION_EXACT       = 8'h80;
+    localparam logic [7:0] ACTION_CHECK       = 8'h40;
+    localparam logic [7:0] ACTION_WRITE_FIRST = 8'h20;
+    localparam logic [7:0] ACTION_STATE       = 8'h10;
 
     localparam int CASE_CAPACITY = 4096;
 
@@ -110,6 +131,20 @@ package kinross_bench_pkg;
         logic [7:0]  tag;
         logic [63:0] data;
     } result_t;
+
+    // A finished register access as the master saw it: edge 1 and the
+    // last config_clk edges up to the one that saw config_ack high
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] data;
+        logic [31:0] read_data;
+        bit          completed;
+        bit          immediate;
+        realtime     request_time;
+        realtime     edge1_time;
+        realtime     ack_edges [4];
+    } access_t;
 
     typedef struct {
         logic [63:0] data;

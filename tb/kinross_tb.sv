@@ -177,9 +177,29 @@ module kinross_tb;
     int          trigger_next = 0;
     int          strobe_next = 0;
     bit          pin_noise = 1'b0;
+    bit          adc_quiet = 1'b0;
     bit          strobe_storm = 1'b0;
     int          triggers_requested = 0;
     int          strobes_requested = 0;
+
+    // ADC words of ADC_TABLE: runs that repeat every eight cycles from their
+    // start, and single words that override them
+    longint      table_starts [8][$];
+    logic [31:0] table_values [8][$];
+    int          table_next [8];
+    logic [31:0] table_samples [longint];
+
+    function automatic logic [31:0] table_word(longint relative);
+        int phase = int'(relative % 8);
+        if (table_samples.exists(relative))
+            return table_samples[relative];
+        while (table_next[phase] + 1 < table_starts[phase].size()
+               && table_starts[phase][table_next[phase] + 1] <= relative)
+            table_next[phase]++;
+        if (table_starts[phase].size() == 0 || table_starts[phase][table_next[phase]] > relative)
+            return '0;
+        return table_values[phase][table_next[phase]];
+    endfunction
 
     function automatic int unsigned random_below(int unsigned limit);
         random_state = xorshift32(random_state);
@@ -221,6 +241,12 @@ module kinross_tb;
                     adc_reference_data = '0;
                     adc_test_data      = adc_state[31:16];
                 end
+                ADC_TABLE: begin
+                    logic [31:0] words;
+                    words = table_word(relative);
+                    adc_reference_data = words[15:0];
+                    adc_test_data      = words[31:16];
+                end
                 default:
                     bench_fail($sformatf("unknown ADC mode %0d", adc_mode));
             endcase
@@ -232,6 +258,9 @@ module kinross_tb;
                 strobe |= strobe_cycles[strobe_next] == relative;
                 strobe_next++;
             end
+        end else if (adc_quiet) begin
+            adc_reference_data = '0;
+            adc_test_data      = '0;
         end else begin
             adc_reference_data = random_state[15:0];
             adc_test_data      = random_state[31:16];
@@ -272,6 +301,7 @@ module kinross_tb;
 
     task automatic pulse_sample_reset(real low_ns);
         sample_rst_n = 1'b0;
+        clip_sample_reset();
         #(low_ns);
         sample_rst_n = 1'b1;
     endtask
@@ -395,6 +425,7 @@ module kinross_tb;
     string    segment_name = "";
     record_t  script [$];
     record_t  pulses [$];
+    record_t  actions [$];
     record_t  resets [$];
     longint   marks [int];
     longint   point_cycles [$];
@@ -407,8 +438,205 @@ module kinross_tb;
     longint   regeneration_cycles = -1;
     int       outputs_per_point = 1;
 
+    // ========================================================================
+    // Clipping status
+    // ========================================================================
+
+    // Events from the model, in edges counted by `cycle`: a read performed at
+    // edge `last` or later sees the event, one performed before `first` does
+    // not. A FIR event spans the bounds of its output cycle, a CIC event is
+    // exact, and an event of an undefined bank is uncertain. An event is not
+    // seen from edge `hidden_from` on, because a reset or a disarm came first.
+    typedef struct {
+        int     bit_index;
+        longint first;
+        longint last;
+        bit     certain;
+        longint hidden_from;
+    } clip_event_t;
+
+    typedef struct {
+        logic [31:0] mask;
+        longint      first;
+        longint      last;
+    } clip_clear_t;
+
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // Delay D of the interface specification, the same for every stage
+    localparam longint CLIP_DELAY = 3;
+
+    clip_event_t case_clips [$];
+    clip_event_t clip_events [$];
+    clip_clear_t clip_clears [$];
+    bit          clip_segment_armed = 1'b0;
+    longint      clip_horizon = 0;
+    realtime     sample_reset_time = -1.0;
+    int          status_reads = 0;
+    int          undecided_reads = 0;
+
+    // First sample edge strictly after a moment, as a value of `cycle`
+    function automatic longint edge_after(realtime moment);
+        return cycle + longint'($floor((moment - sample_rise_time) / sample_period)) + 1;
+    endfunction
+
+    function automatic bit near_sample_edge(realtime moment);
+        realtime offset = moment - edge_time(edge_after(moment) - 1);
+        return offset < 0.5 || sample_period - offset < 0.5;
+    endfunction
+
+    // Sample edges at which the sample side may have performed an access.
+    // It sees the request level two edges after edge 1 and performs it at
+    // the next edge. A config_clk edge within 0.5 ns of a sample edge leaves
+    // one edge open. After config_rst_n the port may start later than edge
+    // 1, so an access started at once gets every edge up to the last one
+    // that can still raise config_ack in time.
+    task automatic perform_window(access_t record, output longint first, output longint last);
+        longint latest;
+        first = edge_after(record.edge1_time) + 2;
+        last = first + (near_sample_edge(record.edge1_time) ? 1 : 0);
+        latest = edge_after(record.ack_edges[2]);
+        if (first > latest)
+            bench_fail($sformatf("register port: 0x%03h performed at edge %0d, after the acknowledge allows (%0d)",
+                                 record.address, first, latest));
+        if (record.immediate)
+            last = latest;
+    endtask
+
+    task automatic clip_sample_reset();
+        longint reset_edge = edge_after($realtime);
+        sample_reset_time = $realtime;
+        foreach (clip_events[index])
+            if (clip_events[index].hidden_from > reset_edge)
+                clip_events[index].hidden_from = reset_edge;
+        clip_clears.push_back('{CLIP_BITS, reset_edge - 1, reset_edge - 1});
+        clip_segment_armed = 1'b0;
+    endtask
+
+    // Outputs count while RUNNING is 1. RUNNING falls within a few edges of
+    // the write of ARM = 0, so an event of an output produced in that span
+    // may or may not count, and a later one never does.
+    task automatic clip_disarm(longint first, longint last);
+        if (!clip_segment_armed)
+            return;
+        if (first > clip_horizon)
+            bench_fail($sformatf("%s: disarmed at edge %0d, after the model's horizon %0d",
+                                 segment_name, first, clip_horizon));
+        foreach (clip_events[index]) begin
+            if (clip_events[index].first > last + CLIP_DELAY + 3) begin
+                if (clip_events[index].hidden_from > clip_events[index].first)
+                    clip_events[index].hidden_from = clip_events[index].first;
+            end else if (clip_events[index].last >= first + 2) begin
+                clip_events[index].certain = 1'b0;
+            end
+        end
+        clip_segment_armed = 1'b0;
+    endtask
+
+    // Bits that a read performed between edges first and last must and may
+    // show. The last clear that surely comes before the read decides which
+    // events still count.
+    task automatic clip_expectation(longint first, longint last, output logic [31:0] sure,
+                                    output logic [31:0] maybe);
+        sure = '0;
+        maybe = '0;
+        for (int bit_index = CIC_CLIPPED; bit_index <= FIR2_CLIPPED; bit_index++) begin
+            longint clear_first = -1;
+            longint clear_last = -1;
+            foreach (clip_clears[index])
+                if (clip_clears[index].mask[bit_index] && clip_clears[index].last < first
+                    && clip_clears[index].last > clear_last) begin
+                    clear_first = clip_clears[index].first;
+                    clear_last = clip_clears[index].last;
+                end
+            foreach (clip_events[index]) begin
+                clip_event_t event_entry;
+                event_entry = clip_events[index];
+                if (event_entry.bit_index != bit_index)
+                    continue;
+                if (event_entry.first <= last && event_entry.first < event_entry.hidden_from
+                    && event_entry.last > clear_first)
+                    maybe[bit_index] = 1'b1;
+                if (event_entry.certain && event_entry.last <= first && last < event_entry.hidden_from
+                    && event_entry.first > clear_last)
+                    sure[bit_index] = 1'b1;
+            end
+        end
+    endtask
+
+    // Every finished access to STATUS, and every disarm, goes through here
+    task automatic judge_access(access_t record);
+        longint      first;
+        longint      last;
+        logic [31:0] sure;
+        logic [31:0] maybe;
+        if (!record.completed) begin
+            if (record.write && record.address == STATUS && (record.data & CLIP_BITS) != 0)
+                bench_fail("a clearing write to STATUS was cut short, which the clipping model leaves open");
+            return;
+        end
+        perform_window(record, first, last);
+        if (record.write && record.address == CONTROL && !record.data[0])
+            clip_disarm(first, last);
+        if (record.address != STATUS)
+            return;
+        if (record.write) begin
+            if ((record.data & CLIP_BITS) != 0)
+                clip_clears.push_back('{record.data & CLIP_BITS, first, last});
+            return;
+        end
+        if (clip_segment_armed && last > clip_horizon)
+            bench_fail($sformatf("%s: STATUS read at edge %0d, after the model's horizon %0d",
+                                 segment_name, last, clip_horizon));
+        clip_expectation(first, last, sure, maybe);
+        status_reads++;
+        // A read that a sample reset caught returns the value from before or
+        // after the reset, so either value of each bit is accepted then.
+        if (sample_reset_time > record.request_time) begin
+            maybe = CLIP_BITS;
+            sure = '0;
+        end
+        // Where an event may or may not lie within the read's window, or is
+        // uncertain, either value is accepted for that bit.
+        if (sure != maybe) begin
+            undecided_reads++;
+            if ($test$plusargs("show_open"))
+                $display("NOTE %s: STATUS read at relative %0d to %0d leaves bits %03b open",
+                         segment_name, first - origin, last - origin, (sure ^ maybe) >> 5);
+        end
+        if ((record.read_data & sure) !== sure || (record.read_data & CLIP_BITS & ~maybe) !== '0)
+            bench_fail($sformatf("%s: STATUS 0x%08h performed at edges %0d to %0d (relative %0d), clipping bits must be %03b and may be %03b",
+                                 segment_name, record.read_data, first, last, first - origin,
+                                 sure[7:5], maybe[7:5]));
+    endtask
+
+    always @(master.access_done) begin
+        while (master.finished.size() > 0)
+            judge_access(master.finished.pop_front());
+    end
+
+    task automatic start_clip_events();
+        foreach (case_clips[index]) begin
+            clip_event_t event_entry;
+            event_entry = case_clips[index];
+            event_entry.first += origin;
+            event_entry.last += origin;
+            clip_events.push_back(event_entry);
+        end
+        clip_horizon = marks.exists(MARK_HORIZON) ? origin + marks[MARK_HORIZON] : origin;
+        clip_segment_armed = 1'b1;
+    endtask
+
+    // The folder of the expected results can be moved, for a copy of the
+    // sources that lies elsewhere under the project.
+    function automatic string cases_folder();
+        string folder = "tests/cases";
+        void'($value$plusargs("cases=%s", folder));
+        return folder;
+    endfunction
+
     task automatic load_case(string name);
-        string path = {"tests/cases/", name, ".memh"};
+        string path = {cases_folder(), "/", name, ".memh"};
         int    handle;
         bit    ended = 1'b0;
 
@@ -428,6 +656,13 @@ module kinross_tb;
         trigger_cycles.delete();
         strobe_cycles.delete();
         point_cycles.delete();
+        case_clips.delete();
+        actions.delete();
+        table_samples.delete();
+        for (int phase = 0; phase < 8; phase++) begin
+            table_starts[phase].delete();
+            table_values[phase].delete();
+        end
         first_candidate.delete();
         candidate_count.delete();
         candidates.delete();
@@ -459,6 +694,16 @@ module kinross_tb;
                 RECORD_PULSE: pulses.push_back(record);
                 RECORD_RESET: resets.push_back(record);
                 RECORD_MARK:  marks[int'(record[79:64])] = longint'(record[63:0]);
+                RECORD_CLIP:
+                    case_clips.push_back('{int'(record[86:80]), longint'(record[63:0]),
+                                           longint'(record[63:0]) + longint'(record[79:64]),
+                                           !record[87], NEVER});
+                RECORD_RUN: begin
+                    table_starts[int'(record[66:64])].push_back(longint'(record[63:32]));
+                    table_values[int'(record[66:64])].push_back(record[31:0]);
+                end
+                RECORD_SAMPLE: table_samples[longint'(record[63:32])] = record[31:0];
+                RECORD_ACTION: actions.push_back(record);
                 RECORD_END: begin
                     end_cycle    = longint'(record[31:0]);
                     quiet_cycles = longint'(record[63:32]);
@@ -472,9 +717,11 @@ module kinross_tb;
             bench_fail({path, " has no end record"});
     endtask
 
-    // Runs the configuration script, which ends by arming
+    // Runs the configuration script, which ends by arming. The clipping bits
+    // are cleared first, so that each segment starts from known bits.
     task automatic configure_segment();
         longint pulse_ack = -1;
+        write_register(STATUS, CLIP_BITS);
         foreach (script[index]) begin
             logic [7:0]  kind;
             logic [11:0] address;
@@ -503,14 +750,20 @@ module kinross_tb;
     task automatic start_segment();
         trigger_next = 0;
         strobe_next = 0;
+        foreach (table_next[phase])
+            table_next[phase] = 0;
         result_cycles.delete();
         origin = cycle + 8;
+        start_clip_events();
         segment_running = 1'b1;
     endtask
 
+    // A read after the disarm compares the segment's clipping bits
     task automatic finish_segment();
+        logic [31:0] status;
         write_register(CONTROL, 0);
         segment_running = 1'b0;
+        read_status(status);
     endtask
 
     // ------------------------------------------------------------------------
@@ -675,6 +928,10 @@ module kinross_tb;
         logic [31:0] value;
         logic [31:0] status;
         logic [31:0] status_before;
+
+        // The ADC words stay zero outside the case segments, so that no
+        // output of this run clips
+        adc_quiet = 1'b1;
 
         // Reset values and unlisted addresses
         check_reset_values("reset values");
@@ -1035,11 +1292,16 @@ module kinross_tb;
     // ========================================================================
 
     bit background_reads = 1'b0;
+    int background_generation = 0;
 
+    // A loop that sees a newer one start ends, so two never share the master
     task automatic read_in_background();
         logic [31:0] ignored;
         bit          completed;
-        while (background_reads) begin
+        int          generation;
+        background_generation++;
+        generation = background_generation;
+        while (background_reads && generation == background_generation) begin
             master.access(1'b0, STATUS, 0, ignored, completed);
             #(config_period * random_below(4));
         end
@@ -1222,6 +1484,10 @@ module kinross_tb;
         if (status[ACTIVE_BANK] !== 1'b1)
             bench_fail($sformatf("%s: STATUS 0x%08h after the first swap", segment_name, status));
         active_bank = 1'b1;
+
+        // The passes before the first swap used an undefined bank, so a clip
+        // that they may have set is cleared
+        write_register(STATUS, CLIP_BITS);
         next_own_result(strobe_cycles[1] - 100, 0, word);
         compare_result(0, 0, word);
 
@@ -1342,6 +1608,140 @@ module kinross_tb;
     endtask
 
     // ========================================================================
+    // Run: clipping status
+    // ========================================================================
+
+    // Places an access so that the sample side performs it at edge
+    // origin + target, by stretching config_clk beforehand
+    task automatic place_access(longint target, bit write, logic [11:0] address, logic [31:0] data,
+                                output logic [31:0] read_data);
+        longint  target_edge = origin + target;
+        realtime edge1 = edge_time(target_edge) - 2.5 * sample_period;
+        realtime edge_earlier = edge1 - 2 * config_period;
+        bit      completed;
+        wait (!master.busy);
+        if (edge_earlier < $realtime + 2 * config_period)
+            bench_fail($sformatf("%s: too late to place an access at cycle %0d", segment_name, target));
+        config_hold_until = edge_earlier;
+        master.access(write, address, data, read_data, completed);
+        if (!completed)
+            bench_fail($sformatf("%s: placed access of 0x%03h cut short", segment_name, address));
+    endtask
+
+    // STATUS access in the first config_clk cycle after a reset ends
+    task automatic status_after_reset(bit write_first, string what);
+        logic [31:0] value;
+        bit          completed;
+        master.access(write_first, STATUS, write_first ? CLIP_BITS : 32'h0, value, completed, 1'b1);
+        if (!completed)
+            bench_fail({segment_name, ": ", what, ": access cut short"});
+        if (write_first)
+            master.read(STATUS, value);
+    endtask
+
+    task automatic run_actions(bit traffic);
+        bit cut = 1'b0;
+        foreach (actions[index]) begin
+            logic [7:0]  kind;
+            logic [2:0]  expected;
+            longint      target;
+            logic [31:0] data;
+            logic [31:0] value;
+            bit          exact;
+            kind     = actions[index][87:80];
+            expected = actions[index][66:64];
+            target   = longint'(actions[index][31:0]);
+            data     = actions[index][63:32];
+            exact    = kind[7];
+            background_reads = 1'b0;
+            wait (!master.busy);
+            if (!exact)
+                wait_until_relative(target);
+            case (int'(kind[3:0]))
+                ACTION_READ: begin
+                    if (exact)
+                        place_access(target, 1'b0, STATUS, 0, value);
+                    else
+                        master.read(STATUS, value);
+                    if ((kind & ACTION_CHECK) != 0 && value[7:5] !== expected)
+                        bench_fail($sformatf("%s: action %0d: STATUS 0x%08h at cycle %0d, clipping bits expected %03b",
+                                             segment_name, index, value, target, expected));
+                    if ((kind & ACTION_STATE) != 0 && value[RUNNING:ARMED] !== data[RUNNING:ARMED])
+                        bench_fail($sformatf("%s: action %0d: STATUS 0x%08h at cycle %0d, RUNNING and ARMED expected %02b",
+                                             segment_name, index, value, target, data[RUNNING:ARMED]));
+                end
+                ACTION_CLEAR: begin
+                    if (exact)
+                        place_access(target, 1'b1, STATUS, data, value);
+                    else
+                        write_register(STATUS, data);
+                end
+                ACTION_DISARM:
+                    write_register(CONTROL, 0);
+                ACTION_SAMPLE_RESET: begin
+                    #(random_fraction(0.1, 0.9) * sample_period);
+                    pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+                    segment_running = 1'b0;
+                    cut = 1'b1;
+                    status_after_reset(kind[5], "sample reset");
+                end
+                ACTION_CONFIG_RESET: begin
+                    #(random_fraction(0.1, 0.9) * sample_period);
+                    pulse_config_reset(CONFIG_RESET_CYCLES * config_period);
+                    status_after_reset(kind[5], "config reset");
+                end
+                default:
+                    bench_fail($sformatf("%s: unknown action 0x%02h", segment_name, kind));
+            endcase
+            if (traffic && !cut) begin
+                background_reads = 1'b1;
+                fork
+                    read_in_background();
+                join_none
+            end
+        end
+        background_reads = 1'b0;
+        wait (!master.busy);
+    endtask
+
+    task automatic run_clip_segment(string name, bit traffic);
+        bit cut;
+        load_case(name);
+        configure_segment();
+        start_segment();
+        if (traffic) begin
+            chain.source_percent = 40;
+            chain.ready_percent = 85;
+            chain.ready_burst = 3;
+        end
+        fork
+            expect_results(0, point_cycles.size() - 1, end_cycle);
+            run_actions(traffic);
+        join
+        cut = !segment_running;
+        if (cut) begin
+            wait_cycles(3000);
+            if (chain.own_results.size() != 0)
+                bench_fail({segment_name, ": a result came out after the sample reset"});
+        end else begin
+            expect_quiet(quiet_cycles);
+            finish_segment();
+        end
+        drain_chain();
+    endtask
+
+    task automatic run_clipping();
+        run_clip_segment("cic_window", 1'b0);
+        run_clip_segment("clip_timing", 1'b0);
+        run_clip_segment("clip_cic", 1'b0);
+        run_clip_segment("clip_fir1", 1'b0);
+        run_clip_segment("clip_fir2", 1'b0);
+        run_clip_segment("clip_clears", 1'b0);
+        run_clip_segment("clip_armed", 1'b0);
+        run_clip_segment("clip_resets", 1'b1);
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -1369,7 +1769,8 @@ module kinross_tb;
             "drops":          watchdog_cycles = 80_000;
             "ratio4096":      watchdog_cycles = 260_000;
             "long_point":     watchdog_cycles = 2_300_000;
-            "rounding":       watchdog_cycles = 60_000;
+            "rounding":       watchdog_cycles = 140_000;
+            "cic_window":     watchdog_cycles = 20_000;
             default:          bench_fail({"unknown test ", test_name});
         endcase
         fork
@@ -1396,10 +1797,18 @@ module kinross_tb;
             "rounding": begin
                 run_segment("saturation");
                 run_segment("ratio_ties");
+
+                // A sample reset restarts the tag count for the clipping segments
+                pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+                wait_cycles(20);
+                run_clipping();
             end
+            "cic_window":     run_clip_segment("cic_window", 1'b0);
             default: ;
         endcase
         drain_chain();
+        $display("NOTE %0d STATUS reads judged, %0d with a clipping bit left open by its window",
+                 status_reads, undecided_reads);
         $display("BENCH PASS");
         $finish;
     end

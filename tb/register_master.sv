@@ -31,6 +31,11 @@ module register_master
     longint  ack_cycle = 0;
     bit      busy = 1'b0;
 
+    // Every access that ends, completed or not, for the testbench to judge
+    event    access_done;
+    access_t finished [$];
+    realtime request_time;
+
     logic [31:0] noise = 32'h2545_F491;
     logic        sampled_request = 1'b0;
     logic        sampled_ack = 1'b0;
@@ -127,6 +132,7 @@ module register_master
         config_wdata = data;
         config_req   = 1'b1;
         edge_times.delete();
+        request_time = $realtime;
         ->request_driven;
 
         forever begin
@@ -134,6 +140,7 @@ module register_master
             if (config_rst_n !== 1'b1) begin
                 config_req = 1'b0;
                 busy = 1'b0;
+                report(write, address, data, 'x, 1'b0, immediate);
                 return;
             end
             edge_times.push_back($realtime);
@@ -167,6 +174,24 @@ module register_master
         end while (config_ack !== 1'b0);
         completed = 1'b1;
         busy = 1'b0;
+        report(write, address, data, read_data, 1'b1, immediate);
+    endtask
+
+    task automatic report(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] read_data,
+                          bit completed, bit immediate);
+        access_t record;
+        record.write        = write;
+        record.address      = address;
+        record.data         = data;
+        record.read_data    = read_data;
+        record.completed    = completed;
+        record.immediate    = immediate;
+        record.request_time = request_time;
+        record.edge1_time   = edge_times.size() > 1 ? edge_times[1] : -1.0;
+        for (int index = 0; index < 4; index++)
+            record.ack_edges[index] = edge_times.size() > index ? edge_times[edge_times.size() - 1 - index] : -1.0;
+        finished.push_back(record);
+        ->access_done;
     endtask
 
     task automatic write(input logic [11:0] address, input logic [31:0] data);

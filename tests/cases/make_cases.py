@@ -30,10 +30,15 @@ RECORD_PULSE    = 0x09
 RECORD_RESET    = 0x0A
 RECORD_MARK     = 0x0B
 RECORD_END      = 0x0C
+RECORD_CLIP     = 0x0D
+RECORD_RUN      = 0x0E
+RECORD_SAMPLE   = 0x0F
+RECORD_ACTION   = 0x10
 
 ADC_XORSHIFT       = 0
 ADC_CYCLE_CODE     = 1
 ADC_ZERO_REFERENCE = 2
+ADC_TABLE          = 3
 
 RESET_SAMPLE    = 1
 RESET_CONFIG    = 2
@@ -42,6 +47,19 @@ MARK_RELEASE      = 1
 MARK_SECOND_PHASE = 2
 MARK_DISARM       = 3
 MARK_ABORTS       = 4
+MARK_HORIZON      = 5
+
+ACTION_READ         = 1
+ACTION_CLEAR        = 2
+ACTION_DISARM       = 3
+ACTION_SAMPLE_RESET = 4
+ACTION_CONFIG_RESET = 5
+ACTION_EXACT        = 0x80
+ACTION_CHECK        = 0x40
+ACTION_WRITE_FIRST  = 0x20
+ACTION_STATE        = 0x10
+
+CLIP_BITS = model.ClipStatus.ALL_BITS
 
 REGISTER = {
     "control":        0x000,
@@ -101,8 +119,28 @@ FIR1_NARROW  = lowpass(L1, 0.12)
 FIR1_GAIN2   = lowpass(L1, 0.21, total=1 << 18)
 
 
-def adc_arrays(mode, value, count):
+def table_words(table, count):
+    """ADC words per bench cycle from runs and single samples (ADC_TABLE)."""
+    runs, samples = table
+    words = [0] * count
+    for phase in range(8):
+        starts = sorted((start, value) for start, k, value in runs if k == phase)
+        for index, (start, value) in enumerate(starts):
+            end = starts[index + 1][0] if index + 1 < len(starts) else count
+            for cycle in range(start + (phase - start) % 8, min(end, count), 8):
+                words[cycle] = value
+    for cycle, value in samples.items():
+        if cycle < count:
+            words[cycle] = value
+    reference = [model.signed(word & 0xFFFF, 16) for word in words]
+    test = [model.signed(word >> 16, 16) for word in words]
+    return reference, test
+
+
+def adc_arrays(mode, value, count, table=None):
     """ADC words per bench cycle, as the bench drives them."""
+    if mode == ADC_TABLE:
+        return table_words(table, count)
     if mode == ADC_XORSHIFT:
         return model.adc_words(value, count)
     if mode == ADC_CYCLE_CODE:
@@ -137,6 +175,10 @@ class Segment:
         self.resets = []
         self.marks = []
         self.cut = None
+        self.table = ([], {})
+        self.actions = []
+        self.initial_bank = None
+        self.clip_records = []
 
     @property
     def ratio(self):
@@ -177,11 +219,12 @@ class Segment:
             self.coefficients = self.kept_bank
         if cycles is None:
             cycles = self.last_cycle() + 1
-        reference, test = adc_arrays(*self.adc, cycles)
+        reference, test = adc_arrays(*self.adc, cycles, table=self.table)
         receiver = model.Receiver(self.config, lanes=LANES)
         if banks is None:
             banks = [(self.coefficients, 0)]
-        result = receiver.run(reference, test, self.triggers, self.strobes, banks)
+        initial = self.initial_bank if self.initial_bank is not None else self.kept_bank
+        result = receiver.run(reference, test, self.triggers, self.strobes, banks, initial)
         assert result["restart_cycle"] == self.restart, f"{self.name}: restart"
         assert not result["refused"], f"{self.name}: configuration refused"
         self.check_margins(result)
@@ -193,7 +236,29 @@ class Segment:
         self.points = [dict(point, tag=((self.config["instance_id"] & 3) << 6)
                             | ((tag_base + index) & 63))
                        for index, point in enumerate(result["points"])]
+        self.bank_events = banks
+        self.initial = initial
         return self.points
+
+    def horizon(self):
+        """Last cycle in which the bench may still run the segment armed."""
+        # A cut is a disarm or a reset that the bench performs a little later
+        if self.cut is not None:
+            return self.cut + 400
+        end = self.deadline() if self.points else self.last_cycle()
+        return end + self.quiet() + 10000
+
+    def solve_clips(self):
+        """Clipping events from the restart to the horizon."""
+        horizon = self.horizon()
+        reference, test = adc_arrays(*self.adc, horizon + 1, table=self.table)
+        receiver = model.Receiver(self.config, lanes=LANES)
+        result = receiver.run(reference, test, self.triggers, self.strobes, self.bank_events,
+                              self.initial)
+        self.clip_result = result
+        self.clip_events = [event for event in receiver.clip_events(result)
+                            if event[1] <= horizon + 64]
+        return self.clip_events
 
     def last_cycle(self):
         """Cycle in which the last block of the last strobed point is captured."""
@@ -245,6 +310,16 @@ class Segment:
         for mark, value in self.marks:
             records.append((RECORD_MARK, 0, mark, value))
         records.extend(self.extra_records())
+        records.append((RECORD_MARK, 0, MARK_HORIZON, self.horizon()))
+        for bit, first, last, certain in self.solve_clips():
+            records.append((RECORD_CLIP, bit | (0 if certain else 0x80), last - first, first))
+        runs, samples = self.table
+        for start, phase, value in runs:
+            records.append((RECORD_RUN, 0, phase, (start << 32) | value))
+        for cycle in sorted(samples):
+            records.append((RECORD_SAMPLE, 0, 0, (cycle << 32) | samples[cycle]))
+        for cycle, kind, data, expected in self.actions:
+            records.append((RECORD_ACTION, kind, expected, (data << 32) | cycle))
         for index, point in enumerate(points):
             last_output = point["start"] + point["length"] - 1
             records.append((RECORD_POINT, 0, index, self.block_end_cycle(4 * last_output)))
@@ -438,8 +513,11 @@ class SwapSegment(Segment):
     def solve_all(self):
         cycles = self.last_cycle() + 1
         self.pulse = self.parameters[0]
-        runs = [Segment.solve(self, cycles=cycles, banks=self.banks(taken))
-                for taken in range(self.SWEEP + 1)]
+        runs = []
+        for taken in range(self.SWEEP + 1):
+            runs.append(Segment.solve(self, cycles=cycles, banks=self.banks(taken)))
+            # Which bank a pass uses is open here, so no FIR2 output may clip
+            assert True not in self.result["clipped"]["fir2"], f"{self.name}: FIR2 clips"
         self.swaps = self.result["swaps"]
         everything = runs[-1]
         assert len(everything) == self.SWEEP + 2
@@ -637,6 +715,452 @@ def rearm(tag_base):
     return [before, after]
 
 
+# --------------------------------------------------------------------------
+# Clipping status
+# --------------------------------------------------------------------------
+
+NCO_EIGHTH  = 1 << 29
+NCO_QUARTER = 1 << 30
+CIC_KERNEL  = [1]
+for _ in range(model.CIC_STAGES):
+    CIC_KERNEL = [sum(CIC_KERNEL[max(0, k - 7):k + 1]) for k in range(len(CIC_KERNEL) + 7)]
+WORD_LIMIT  = (-(1 << 15), (1 << 15) - 1)
+
+
+def triangle(taps, total):
+    """Non-negative taps with an exact sum, so that no output overshoots."""
+    shape = [min(k + 1, taps - k) for k in range(taps)]
+    quantized = [value * total // sum(shape) for value in shape]
+    quantized[taps // 2] += total - sum(quantized)
+    assert all(0 <= value < (1 << 17) for value in quantized) and sum(quantized) == total
+    return quantized
+
+
+FIR1_UNITY  = triangle(L1, 1 << 17)
+FIR1_NEAR   = triangle(L1, (1 << 17) + 8)
+FIR1_DOUBLE = triangle(L1, 1 << 18)
+
+# Generated banks whose taps sum to exactly 2^17, and to 2^17 + 3
+BANK_UNITY = (512, 128)
+BANK_ABOVE = (872, 0)
+
+
+def word(value):
+    return max(WORD_LIMIT[0], min(WORD_LIMIT[1], value)) & 0xFFFF
+
+
+def quarter_words(levels, n):
+    """Reference and test words for sample n at NCO_FREQUENCY 2^30.
+
+    Even samples carry I and odd samples carry Q, each about level / 2^23
+    of full scale, so every channel is set on its own.
+    """
+    cosine = (model.CORDIC_LIMIT - 6, -2, -(model.CORDIC_LIMIT - 6), 2)
+    result = []
+    for in_phase, quadrature in ((levels[0], levels[1]), (levels[2], levels[3])):
+        phase = n % 4
+        if phase == 0:
+            value = round(in_phase * 512 / 131065)
+        elif phase == 2:
+            value = -round(in_phase * 512 / 131065)
+        elif phase == 1:
+            value = -round(quadrature * 512 / 131065)
+        else:
+            value = round(quadrature * 512 / 131065)
+        result.append(word(value))
+    assert cosine[0] == 131065
+    return result[0] | (result[1] << 16)
+
+
+class ClipSegment(Segment):
+    """A segment driven from a table of ADC words, with STATUS actions."""
+
+    def __init__(self, name, config, **keywords):
+        super().__init__(name, config, adc=(ADC_TABLE, 0), **keywords)
+        self.runs = []
+        self.samples = {}
+        self.table = (self.runs, self.samples)
+
+    def sample_cycle(self, n):
+        return self.restart + n
+
+    def levels_from(self, cycle, levels):
+        """From bench cycle `cycle` on, hold channel levels at NCO 2^30."""
+        for phase in range(8):
+            first = cycle + (phase - cycle) % 8
+            self.runs.append((cycle, phase, quarter_words(levels, first - self.restart)))
+
+    def action(self, cycle, kind, data=0, expected=0):
+        self.actions.append((cycle, kind, data, expected))
+
+    def block_output_cycle(self, block):
+        """First edge from which a read sees a clip of CIC output `block`."""
+        return (self.restart + block * self.ratio + self.ratio - 1
+                + model.CIC_OUTPUT_LATENCY + model.CLIP_DELAY)
+
+
+def comb_of(segment, block, channel=0):
+    reference, test = table_words(segment.table, segment.restart + block * 8 + 8)
+    words = (reference if channel < 2 else test)[segment.restart:]
+    cosine, sine = model.nco(segment.config["nco_frequency"], len(words))
+    i, q = model.mixer(words, cosine, sine)
+    values = i if channel % 2 == 0 else q
+    last = block * 8 + 7
+    return sum(CIC_KERNEL[k] * values[last - k] for k in range(36) if last - k >= 0)
+
+
+def place_comb(segment, block, target):
+    """Reference words around CIC block `block` that give reference I comb `target`.
+
+    At NCO_FREQUENCY 2^29 samples 2 and 6 of every eight mix with a cosine
+    of -2 and 2, so they move I by single steps and trim the sum exactly.
+    """
+    cosine, _ = model.nco(NCO_EIGHTH, 8)
+    last = block * 8 + 7
+    coarse = [k for k in range(6, 30) if (last - k) % 8 not in (2, 6)]
+    fine = sorted((k for k in range(36) if (last - k) % 8 in (2, 6)), key=lambda k: -CIC_KERNEL[k])
+
+    def put(k, value):
+        segment.samples[segment.sample_cycle(last - k)] = word(value)
+
+    def coarse_level(level):
+        for k in coarse:
+            c = cosine[(last - k) % 8]
+            put(k, round(level * 512 / c))
+        for k in fine:
+            put(k, 0)
+
+    low, high = 0, 1 << 23
+    sign = -1 if target < 0 else 1
+    while high - low > 1:
+        middle = (low + high) // 2
+        coarse_level(sign * middle)
+        if abs(comb_of(segment, block)) <= abs(target):
+            low = middle
+        else:
+            high = middle
+    coarse_level(sign * low)
+    residual = target - comb_of(segment, block)
+    steps = {}
+    for k in fine[:-3]:
+        step = max(-128, min(127, round(residual / CIC_KERNEL[k])))
+        steps[k] = step
+        residual -= step * CIC_KERNEL[k]
+    a, b, c = fine[-3:]
+    found = None
+    for step_a in range(-128, 128):
+        for step_b in range(-128, 128):
+            rest = residual - step_a * CIC_KERNEL[a] - step_b * CIC_KERNEL[b]
+            if rest % CIC_KERNEL[c] == 0 and -128 <= rest // CIC_KERNEL[c] < 128:
+                found = (step_a, step_b, rest // CIC_KERNEL[c])
+                break
+        if found:
+            break
+    assert found, (block, target, residual)
+    steps.update(zip((a, b, c), found))
+    for k, step in steps.items():
+        put(k, 256 * step * (1 if cosine[(last - k) % 8] > 0 else -1))
+    assert comb_of(segment, block) == target, (comb_of(segment, block), target)
+
+
+def possible_reads(events, clears, resets, first, last):
+    """Bits 7 to 5 that a read performed between edges first and last may show.
+
+    Returns (surely set, maybe set). Clears are (mask, first, last) edge
+    windows, and a reset asserted before an edge clears every bit from it on.
+    """
+    sure = 0
+    maybe = 0
+    for bit in (model.CIC_CLIPPED, model.FIR1_CLIPPED, model.FIR2_CLIPPED):
+        windows = [(low, high) for mask, low, high in clears if mask >> bit & 1 and high < first]
+        windows += [(edge - 1, edge - 1) for edge in resets if edge <= first]
+        clear_low, clear_high = max(windows, key=lambda window: window[1], default=(None, None))
+        for event_bit, low, high, certain in events:
+            if event_bit != bit or any(edge <= high for edge in resets if edge <= first):
+                continue
+            if low <= last and (clear_low is None or high > clear_low):
+                maybe |= 1 << bit
+            if certain and high <= first and (clear_high is None or low > clear_high):
+                sure |= 1 << bit
+    return sure, maybe
+
+
+class ClipRun(ClipSegment):
+    """A clipping segment whose actions are checked against the model."""
+
+    def horizon(self):
+        if self.cut is not None:
+            return self.cut + 400
+        settled = self.last_cycle() + 4 * self.ratio * (GROUPS + 2) + LATENCY_SLACK + self.quiet()
+        return max([cycle for cycle, *_ in self.actions] + [settled]) + 2000
+
+    def check_actions(self):
+        """Each checked read must have one outcome, which the action records."""
+        events = self.solve_clips()
+        self.actions.sort(key=lambda action: action[0])
+        clears = []
+        resets = []
+        checked = []
+        for index, (cycle, kind, data, expected) in enumerate(self.actions):
+            exact = kind & ACTION_EXACT
+            first, last = (cycle, cycle) if exact else (cycle + 4, cycle + 60)
+            base = kind & 0x0F
+            if base == ACTION_CLEAR:
+                clears.append((data, first, last))
+            elif base == ACTION_CONFIG_RESET and kind & ACTION_WRITE_FIRST:
+                clears.append((CLIP_BITS, cycle + 4, cycle + 200))
+            elif base == ACTION_SAMPLE_RESET:
+                resets.append(cycle + 2)
+                if kind & ACTION_WRITE_FIRST:
+                    clears.append((CLIP_BITS, cycle + 2, cycle + 400))
+            elif base == ACTION_READ and kind & ACTION_CHECK:
+                sure, maybe = possible_reads(events, clears, resets, first, last)
+                assert sure == maybe, f"{self.name}: read {index} at {cycle} undecided ({sure:03b}, {maybe:03b})"
+                self.actions[index] = (cycle, kind, data, sure >> 5)
+                checked.append(sure >> 5)
+        return checked
+
+
+def cic_window():
+    # Every scaled value of the window of the CIC fault, and its edges, in
+    # the reference I channel: each rounds to a limit or stays inside
+    segment = ClipRun("cic_window", {"instance_id": 1, "cic_shift": 14, "nco_frequency": NCO_EIGHTH,
+                                     "fir1": FIR1_UNITY, "fir2_length": 16, "point_length": 31},
+                      pulse=BANK_UNITY)
+    segment.strobe_at(16)
+    minimum = -(1 << 37)
+    maximum = ((1 << 23) - 1) << 14
+    window = [(40, minimum - 1), (52, minimum - (1 << 12)), (64, minimum - (1 << 13) + 1),
+              (76, minimum - (1 << 13)), (88, minimum), (100, maximum + (1 << 13) - 1),
+              (112, minimum - 5000)]
+    for block, target in window:
+        place_comb(segment, block, target)
+    half_test_words(segment)
+    segment.action(300, ACTION_CLEAR, CLIP_BITS)
+    segment.action(segment.block_output_cycle(64), ACTION_READ | ACTION_CHECK)
+    segment.action(segment.block_output_cycle(120), ACTION_READ | ACTION_CHECK)
+    segment.solve(cycles=segment.horizon() + 1)
+    segment.solve_clips()
+    x = [values[0] for values in segment.clip_result["x"]]
+    clipped = segment.clip_result["clipped"]
+    for block, target in window:
+        assert x[block] == model.saturate(model.rhe(target, 14))[0], block
+    assert not any(clipped["cic"]) and not any(clipped["fir1"])
+    assert len(segment.points) == 1 and segment.points[0]["start"] <= 10 and segment.points[0]["length"] == 32
+    assert segment.check_actions() == [0, 0]
+    return segment
+
+
+def half_test_words(segment):
+    # Test words at half the reference, so the ratio is defined but the
+    # test channels never reach the window
+    for cycle, value in list(segment.samples.items()):
+        reference = model.signed(value, 16)
+        segment.samples[cycle] = (reference & 0xFFFF) | ((reference // 2) & 0xFFFF) << 16
+
+
+def clip_timing(kept_bank):
+    # Clips beside the window, then lone clips with a clear at the edge of
+    # the set, one edge after and two before, reads one edge before the
+    # first that sees the clip and at it, and a clear after disarming
+    segment = ClipRun("clip_timing", {"instance_id": 1, "cic_shift": 14, "nco_frequency": NCO_EIGHTH,
+                                      "fir1": FIR1_UNITY, "fir2_length": 16, "point_length": 7},
+                      kept_bank=kept_bank)
+    segment.strobe_at(16)
+    minimum = -(1 << 37)
+    maximum = ((1 << 23) - 1) << 14
+    clips = [(40, minimum - (1 << 13) - 1), (64, maximum + (1 << 13))]
+    lone = [(block, minimum - (1 << 14)) for block in range(104, 296, 32)]
+    for block, target in clips + lone:
+        place_comb(segment, block, target)
+    half_test_words(segment)
+
+    segment.action(segment.block_output_cycle(40) - 100, ACTION_READ | ACTION_CHECK)
+    segment.action(segment.block_output_cycle(40) + 10, ACTION_READ | ACTION_CHECK)
+    segment.action(segment.block_output_cycle(40) + 30, ACTION_CLEAR, CLIP_BITS)
+    segment.action(segment.block_output_cycle(64) - 90, ACTION_READ | ACTION_CHECK)
+    segment.action(segment.block_output_cycle(64) + 10, ACTION_READ | ACTION_CHECK)
+
+    placements = [(ACTION_CLEAR, -1), (ACTION_CLEAR, 0), (ACTION_CLEAR, -2), (ACTION_READ, -1),
+                  (ACTION_READ, 0), (ACTION_CLEAR, -1)]
+    for (block, _), (kind, offset) in zip(lone, placements):
+        visible = segment.block_output_cycle(block)
+        segment.action(visible - 150, ACTION_CLEAR, CLIP_BITS)
+        segment.action(visible - 90, ACTION_READ | ACTION_CHECK)
+        if kind == ACTION_CLEAR:
+            segment.action(visible + offset, ACTION_CLEAR | ACTION_EXACT, CLIP_BITS)
+        else:
+            segment.action(visible + offset, ACTION_READ | ACTION_EXACT | ACTION_CHECK)
+        segment.action(visible + 60, ACTION_READ | ACTION_CHECK)
+
+    visible = segment.block_output_cycle(lone[-1][0])
+    segment.action(visible + 120, ACTION_DISARM)
+    segment.action(visible + 180, ACTION_READ | ACTION_CHECK)
+    segment.action(visible + 240, ACTION_CLEAR, CLIP_BITS)
+    segment.action(visible + 300, ACTION_READ | ACTION_CHECK)
+    segment.cut = visible + 120
+    segment.solve(cycles=segment.horizon() + 1)
+
+    # Each clip target is the only clipped output of its burst
+    segment.solve_clips()
+    clipped = segment.clip_result["clipped"]["cic"]
+    for block, _ in clips + lone:
+        assert [index for index in range(block - 6, block + 7) if clipped[index]] == [block], block
+    assert not any(segment.clip_result["clipped"]["fir1"])
+    assert not any(segment.clip_result["clipped"]["fir2"])
+    checked = segment.check_actions()
+    assert checked == [0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 0, 0, 1, 0, 1, 1, 0, 1, 1, 0], checked
+    return segment
+
+
+def clip_stage(name, stage, config, level, kept_bank=None, pulse=None, bank_before=None):
+    """One channel at a time driven to clip at one stage, read, cleared and read."""
+    segment = ClipRun(name, dict({"instance_id": 1, "nco_frequency": NCO_QUARTER, "fir2_length": 16,
+                                  "point_length": 3}, **config),
+                      kept_bank=kept_bank, pulse=pulse)
+    segment.initial_bank = bank_before
+    segment.strobe_at(16)
+    baseline = [1 << 20] * 4
+    segment.levels_from(0, baseline)
+    block = 48
+    for channel in range(4):
+        levels = list(baseline)
+        levels[channel] = level if channel % 2 == 0 else -level
+        start = segment.restart + block * 8
+        segment.levels_from(start, levels)
+        segment.levels_from(start + 64 * 8, baseline)
+        done = segment.block_output_cycle(block + 64 + 48)
+        segment.action(done, ACTION_READ | ACTION_CHECK)
+        segment.action(done + 60, ACTION_CLEAR, CLIP_BITS)
+        segment.action(done + 120, ACTION_READ | ACTION_CHECK)
+        block += 140
+    segment.solve(cycles=segment.horizon() + 1)
+    checked = segment.check_actions()
+    assert checked == [1 << (stage - 5), 0] * 4, (name, checked)
+    return segment
+
+
+def clip_resets(kept_bank):
+    # Bits kept by config_rst_n and cleared by sample_rst_n in mid-traffic,
+    # with an access in the first cycle after each reset
+    segment = ClipRun("clip_resets", {"instance_id": 1, "nco_frequency": NCO_QUARTER, "cic_shift": 13,
+                                      "fir1": FIR1_UNITY, "fir2_length": 16, "point_length": 3},
+                      kept_bank=kept_bank)
+    segment.strobe_at(16)
+    baseline = [1 << 20] * 4
+    segment.levels_from(0, baseline)
+    segment.levels_from(segment.restart + 48 * 8, [5 << 20, 1 << 20, 1 << 20, 1 << 20])
+    segment.levels_from(segment.restart + 78 * 8, baseline)
+    done = segment.block_output_cycle(78 + 40)
+    segment.action(done, ACTION_READ | ACTION_CHECK)
+    segment.action(done + 100, ACTION_CONFIG_RESET)
+    segment.action(done + 400, ACTION_READ | ACTION_CHECK)
+    segment.action(done + 500, ACTION_CONFIG_RESET | ACTION_WRITE_FIRST)
+    segment.action(done + 800, ACTION_READ | ACTION_CHECK)
+    segment.levels_from(segment.restart + 250 * 8, [1 << 20, 1 << 20, 5 << 20, 1 << 20])
+    running = segment.block_output_cycle(300)
+    segment.action(running, ACTION_READ | ACTION_CHECK)
+    segment.action(running + 200, ACTION_SAMPLE_RESET | ACTION_WRITE_FIRST)
+    segment.action(running + 300, ACTION_READ | ACTION_CHECK)
+    segment.cut = running + 200
+    segment.solve(cycles=segment.horizon() + 1)
+    checked = segment.check_actions()
+    assert checked == [1, 1, 0, 1, 0], checked
+    return segment
+
+
+def clip_clears(kept_bank):
+    # Clips at all three stages at once, then a clear of one bit alone,
+    # which must leave the other two set, for each bit in turn
+    segment = ClipRun("clip_clears", {"instance_id": 1, "nco_frequency": NCO_QUARTER, "cic_shift": 13,
+                                      "fir1": FIR1_DOUBLE, "fir2_length": 16, "point_length": 3},
+                      kept_bank=kept_bank)
+    segment.strobe_at(16)
+    baseline = [1 << 20] * 4
+    segment.levels_from(0, baseline)
+    block = 48
+    for channel, bit in ((0, model.CIC_CLIPPED), (3, model.FIR1_CLIPPED), (1, model.FIR2_CLIPPED)):
+        levels = list(baseline)
+        levels[channel] = 5 << 20 if channel % 2 == 0 else -(5 << 20)
+        start = segment.restart + block * 8
+        segment.levels_from(start, levels)
+        segment.levels_from(start + 64 * 8, baseline)
+        done = segment.block_output_cycle(block + 64 + 48)
+        segment.action(done, ACTION_READ | ACTION_CHECK)
+        segment.action(done + 60, ACTION_CLEAR, 1 << bit)
+        segment.action(done + 120, ACTION_READ | ACTION_CHECK)
+        segment.action(done + 180, ACTION_CLEAR, CLIP_BITS)
+        segment.action(done + 240, ACTION_READ | ACTION_CHECK)
+        block += 160
+    segment.solve(cycles=segment.horizon() + 1)
+    checked = segment.check_actions()
+    assert checked == [0b111, 0b110, 0, 0b111, 0b101, 0, 0b111, 0b011, 0], checked
+    return segment
+
+
+def clip_armed(kept_bank):
+    # Clipping words while armed and waiting for the trigger and for its
+    # gate delay, then a restart on words that do not clip, then a clip
+    segment = ClipRun("clip_armed", {"instance_id": 1, "nco_frequency": NCO_QUARTER, "cic_shift": 13,
+                                     "fir1": FIR1_UNITY, "fir2_length": 16, "point_length": 3,
+                                     "gate_delay": 1200},
+                      kept_bank=kept_bank)
+    segment.triggers = [2000]
+    segment.strobe_at(16)
+    baseline = [1 << 20] * 4
+    waiting = 0x100
+    running = 0x300
+    segment.levels_from(0, [5 << 20, 5 << 20, 5 << 20, 5 << 20])
+    segment.levels_from(segment.restart - 400, baseline)
+    segment.action(1000, ACTION_READ | ACTION_CHECK | ACTION_STATE, waiting)
+    segment.action(2600, ACTION_READ | ACTION_CHECK | ACTION_STATE, waiting)
+    segment.action(segment.restart - 200, ACTION_READ | ACTION_CHECK | ACTION_STATE, waiting)
+    segment.action(segment.block_output_cycle(40), ACTION_READ | ACTION_CHECK | ACTION_STATE, running)
+    segment.levels_from(segment.restart + 60 * 8, [1 << 20, 1 << 20, 1 << 20, -(5 << 20)])
+    segment.levels_from(segment.restart + 90 * 8, baseline)
+    done = segment.block_output_cycle(90 + 40)
+    segment.action(done, ACTION_READ | ACTION_CHECK | ACTION_STATE, running)
+    segment.action(done + 60, ACTION_CLEAR, CLIP_BITS)
+    segment.action(done + 120, ACTION_READ | ACTION_CHECK)
+    segment.solve(cycles=segment.horizon() + 1)
+    checked = segment.check_actions()
+    assert checked == [0, 0, 0, 0, 1, 0], checked
+
+    # The words before the restart would clip at the CIC had a trigger at
+    # the origin restarted it, and after the restart only the burst clips
+    early = model.Receiver(dict(segment.config, gate_delay=0), lanes=LANES)
+    reference, test = table_words(segment.table, segment.restart)
+    waited = early.run(reference, test, [0], [], segment.bank_events, segment.initial)
+    assert all(waited["clipped"]["cic"][8:(segment.restart - 400 - DELAY) // 8 - 8])
+    clipped = segment.clip_result["clipped"]
+    assert [index for index, flag in enumerate(clipped["cic"]) if flag][0] >= 60
+    assert not any(clipped["cic"][:60]) and not any(clipped["fir1"]) and not any(clipped["fir2"])
+    return segment
+
+
+def clipping():
+    window = cic_window()
+    unity = window.coefficients
+    timing = clip_timing(unity)
+    above = model.generate_coefficients(*BANK_ABOVE, 16)
+    assert sum(unity) == 1 << 17 and sum(above) == (1 << 17) + 3
+    cic_stage = clip_stage("clip_cic", model.CIC_CLIPPED, {"cic_shift": 13, "fir1": FIR1_UNITY},
+                           5 << 20, kept_bank=unity)
+    fir1_stage = clip_stage("clip_fir1", model.FIR1_CLIPPED, {"cic_shift": 14, "fir1": FIR1_DOUBLE},
+                            6 << 20, kept_bank=unity)
+    fir2_stage = clip_stage("clip_fir2", model.FIR2_CLIPPED, {"cic_shift": 14, "fir1": FIR1_NEAR},
+                            (1 << 23) - 1, pulse=BANK_ABOVE, bank_before=unity)
+    clears = clip_clears(above)
+    armed = clip_armed(above)
+    resets = clip_resets(above)
+    tag = 0
+    segments = [window, timing, cic_stage, fir1_stage, fir2_stage, clears, armed, resets]
+    for segment in segments:
+        segment.solve(tag_base=tag, cycles=segment.horizon() + 1)
+        tag += len(segment.points)
+    return segments
+
+
 RUNS = {
     "workload":       workload,
     "chain":          chain,
@@ -648,13 +1172,20 @@ RUNS = {
     "traffic_resets": traffic_resets,
     "resets":         resets,
     "rounding":       rounding,
+    "clipping":       clipping,
 }
 
 
 def main(arguments):
     selected = arguments or list(RUNS)
     for name in selected:
+        previous = None
         for segment in RUNS[name]():
+            # The bank that the segment before swapped in stays active until
+            # this segment swaps, unless a sample reset came between
+            if segment.initial is None and previous is not None and previous.cut is None:
+                segment.initial = previous.coefficients
+            previous = segment
             segment.emit(end=segment.cut)
             path = segment.write()
             print(f"{path.relative_to(ROOT)}: {len(segment.points)} results")

@@ -125,6 +125,43 @@ def test_sat24_limits():
     assert model.sat24(-5) == -5
 
 
+def test_cic_output_window():
+    # Comb outputs whose scaled value lies in [-2^23 - 0.5, -2^23) round to
+    # -2^23 and do not clip, the window of the CIC fault
+    minimum = -(1 << 37)
+    for comb in (minimum - 1, minimum - (1 << 12), minimum - (1 << 13) + 1, minimum - (1 << 13)):
+        assert model.cic_output(comb, 14) == (MINIMUM, False)
+    assert model.cic_output(minimum, 14) == (MINIMUM, False)
+    assert model.cic_output(minimum - (1 << 13) - 1, 14) == (MINIMUM, True)
+    maximum = MAXIMUM << 14
+    assert model.cic_output(maximum + (1 << 13) - 1, 14) == (MAXIMUM, False)
+    assert model.cic_output(maximum + (1 << 13), 14) == (MAXIMUM, True)
+
+
+def test_clip_flags_of_fir_stages():
+    flags = []
+    values = model.fir1([MAXIMUM] * 40, [1 << 17] + [1 << 10] + [0] * 30, flags)
+    assert values[-1] == MAXIMUM and flags[-1] and not flags[0]
+    flags = []
+    model.fir1([MINIMUM] * 40, [1 << 17] + [0] * 31, flags)
+    assert not any(flags)
+
+
+def test_clip_status_rules():
+    status = model.ClipStatus()
+    status.set(model.CIC_CLIPPED, 100)
+    assert status.read(99) == 0 and status.read(100) == 1 << 5
+    status.clear(1 << 5, 99)
+    assert status.read(101) == 1 << 5
+    status.clear(1 << 5, 100)
+    assert status.read(101) == 0
+    status.set(model.FIR1_CLIPPED, 200)
+    status.reset(150)
+    assert status.read(300) == 0
+    status.set(model.FIR2_CLIPPED, 400)
+    assert status.read(400) == 1 << 7
+
+
 # --------------------------------------------------------------------------
 # NCO and mixers
 # --------------------------------------------------------------------------
