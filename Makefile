@@ -8,28 +8,22 @@ include flow/Makefile.checks
 include flow/Makefile.views
 include flow/Makefile.abutment
 include flow/Makefile.sizes
-include flow/Makefile.eco
 include flow/Makefile.releases
 
 PYTHON         ?= python3
 SIGNOFF_DIR     = build/signoff
 
-ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG  = signoff/kinross_1_1.toml
-SIGNOFF_NAME    = kinross-1.1
-else
-SIGNOFF_CONFIG  = signoff/kinross.toml
-SIGNOFF_NAME    = kinross
-endif
+SIGNOFF_CONFIG  = signoff/kinross_1_2.toml
+SIGNOFF_NAME    = kinross-1.2
 
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state bench-signoff bench-signoff-1.1 early signoff signoff-release drc-extra clean
+.PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff drc-extra clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-TEST_TARGETS = model-test unit-test column four-state bench-signoff bench-signoff-1.1 place check-floorplan early \
+TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early \
                final check-route equivalence-routed scan
 
 test: $(TEST_TARGETS)
@@ -57,11 +51,7 @@ four-state:
 # Routed layout
 # ============================================================================
 
-ifeq ($(RELEASE),1.1)
-ROUTE_DRC_REPORTS = $(REPORT_DIR)/6_eco_drc.rpt
-else
 ROUTE_DRC_REPORTS = $(REPORT_DIR)/5_2_drt_drc.rpt $(REPORT_DIR)/5_3_eco_drc.rpt
-endif
 
 check-route: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt --drc $(ROUTE_DRC_REPORTS)
@@ -80,46 +70,36 @@ scan: $(BUILD_DIR)/6_final.odb
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/bench
 
-# The patched copy's bench checks, beside release 1.0's
-bench-signoff-1.1: $(ECO_DESIGN)
-	$(MAKE) RELEASE=1.1 bench-signoff SIGNOFF_DIR=$(SIGNOFF_DIR)/release_1_1
-
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
-# Release 1.0 is rebuilt and signed off first, then release 1.1 by ECO on
-# its final database. The own checks all run, and the target fails at the
-# end if the sign-off command or any check failed in either release.
-OWN_CHECKS = check-floorplan check_clocks scan views check-views check-views-fails abutment abutment-flat
-ifeq ($(RELEASE),1.1)
-OWN_CHECKS += compare-views prove-kept prove-kept-fails
-endif
+# Release 1.2 is built from the committed sources and signed off, then
+# every own check runs. The target fails at the end if the sign-off command
+# or any check failed.
+OWN_CHECKS = check-floorplan check_clocks report-resets scan views check-views check-views-fails \
+             compare-views abutment abutment-flat
 
-signoff:
-	@failed=""; \
-	$(MAKE) RELEASE=1.0 signoff-release || failed=" 1.0"; \
-	$(MAKE) RELEASE=1.1 signoff-release || failed="$$failed 1.1"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed in release$$failed"; exit 1; fi; \
-	echo "signoff: both releases passed the sign-off command and every own check"
-
-signoff-release: final
+signoff: final
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=" sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-release $(RELEASE): failed:$$failed"; exit 1; fi; \
-	echo "signoff-release $(RELEASE): the sign-off command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
 
-# The kit's extra DRC rule sets, run once on release 1.1's GDS from a copy of
-# its configuration with them switched on
+# The kit's extra DRC rule sets, run once on release 1.2's GDS from a copy
+# of its configuration with them switched on and the time-outs raised
+DRC_EXTRA_PATIENCE ?= 8
+
 drc-extra: $(SIGNOFF_DIR)
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/kinross_1_1.toml > $(SIGNOFF_DIR)/kinross_1_1_extra.toml
-	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/kinross_1_1_extra.toml
-	signoff run $(SIGNOFF_DIR)/kinross_1_1_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
+	{ echo "patience = $(DRC_EXTRA_PATIENCE)"; sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG); } \
+	    > $(SIGNOFF_DIR)/kinross_1_2_extra.toml
+	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/kinross_1_2_extra.toml
+	signoff run $(SIGNOFF_DIR)/kinross_1_2_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
 
 $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf build/kinross build/kinross_1_1 build/eco build/signoff build/unit build/column build/four_state build/bench
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/bench build/rebuild_1_0 build/rebuild_1_1

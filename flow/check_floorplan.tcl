@@ -681,24 +681,22 @@ check scan_clocks [expr {![llength $crossing] && $chain_count == 16}] \
 check scan_synchronizers [expr {$first_stages > 0 && ![llength $sync_ends]}] \
     "$first_stages synchronizer first stages, [llength $sync_ends] at a chain end[expr {[llength $sync_ends] ? " ([join $sync_ends {, }])" : ""}]"
 
-if {$::env(RELEASE) ne "1.0"} {
-    set spare_chained {}
-    set spare_clocked {}
-    foreach inst $spare_flops {
-        if {[dict exists $on_chain [$inst getName]]} {
-            lappend spare_chained [$inst getName]
-        }
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net ne "NULL" && [source_port $clock_net] ne ""} {
-            lappend spare_clocked "[$inst getName] on [source_port $clock_net]"
-        }
+set spare_chained {}
+set spare_clocked {}
+foreach inst $spare_flops {
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend spare_chained [$inst getName]
     }
-    set kinds [join [lmap {kind count} $spare_kinds {string cat "$count $kind"}] {, }]
-    check spare_cells [expr {[llength $spares] > 0}] \
-        "[llength $spares] cells named $spare_pattern[expr {[llength $spares] ? " ($kinds)" : ""}], left out of the scan checks"
-    check spare_flops [expr {![llength $spare_chained] && ![llength $spare_clocked]}] \
-        "[llength $spare_flops] spare flops, [llength $spare_chained] on a chain, [llength $spare_clocked] on a clock[expr {[llength $spare_chained] + [llength $spare_clocked] ? " ([join [lrange [concat $spare_chained $spare_clocked] 0 4] {, }])" : ""}]"
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && [source_port $clock_net] ne ""} {
+        lappend spare_clocked "[$inst getName] on [source_port $clock_net]"
+    }
 }
+set kinds [join [lmap {kind count} $spare_kinds {string cat "$count $kind"}] {, }]
+check spare_cells [expr {[llength $spares] > 0}] \
+    "[llength $spares] cells named $spare_pattern[expr {[llength $spares] ? " ($kinds)" : ""}], left out of the scan checks"
+check spare_flops [expr {![llength $spare_chained] && ![llength $spare_clocked]}] \
+    "[llength $spare_flops] spare flops, [llength $spare_chained] on a chain, [llength $spare_clocked] on a clock[expr {[llength $spare_chained] + [llength $spare_clocked] ? " ([join [lrange [concat $spare_chained $spare_clocked] 0 4] {, }])" : ""}]"
 
 # The shift time follows the longest chain, so every sample chain must lie
 # within 1 % of their mean.

@@ -191,6 +191,14 @@ foreach iterm $sram_pins {
 }
 set_dont_touch [get_cells clock_sram*]
 
+# The spare flops are kept from here on. Set earlier, dont_touch would stop
+# the tree builder.
+set spare_flops [get_cells -quiet spare_*_sdfrbp_1_*]
+if {![llength $spare_flops]} {
+    error "cts: no spare flops"
+}
+set_dont_touch $spare_flops
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -29,28 +29,6 @@ if {!$routed} {
 # earlier than sign-off and cannot scale, so this step runs in OpenROAD.
 
 # ============================================================================
-# Release 1.0
-# ============================================================================
-
-# The flow's copy of the kit's rules, with R and C scaled together. Release
-# 1.0 is kept exactly as it was built. Note that adjust_rc scales the
-# extracted values, not the last adjusted ones, so the step below left its
-# typical corner at 1/1.11 of nominal.
-if {$::env(RELEASE) eq "1.0"} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    set applied 1.0
-    dict for {corner factor} $::env(EXTRACT_RC_FACTOR) {
-        set step [expr {$factor / $applied}]
-        adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-        set applied $factor
-        set spef $::env(BUILD_DIR)/${stage}_$corner.spef
-        write_spef $spef.tmp
-        file rename -force $spef.tmp $spef
-    }
-    exit
-}
-
-# ============================================================================
 # Via resistance
 # ============================================================================
 

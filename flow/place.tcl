@@ -11,8 +11,10 @@ load_checkpoint 2_3_pdn
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
-# Global placement
+# Spares and global placement
 # ============================================================================
+
+source flow/spares.tcl
 
 set timing_driven [expr {$::env(PLACE_TIMING) ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY)

@@ -60,9 +60,11 @@ proc clock_source {net} {
 
 # Timing-driven placement may have sized some scan flops up, so they are
 # found by their SCD pin and not by name.
+# Spare flops are left out by name, as in the floorplan and scan check: their
+# clock and inputs are tied, since they are kept for a later metal-only fix.
 set flops [dict create sample_clk {} config_clk {}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_source [[$inst findITerm CLK] getNet]]

@@ -24,26 +24,11 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release
 # ============================================================================
 
-# Release 1.0 is built from the committed sources. Release 1.1 is an ECO on
-# release 1.0's final database, from a copy of the sources under build/ with
-# the patch in eco/ applied.
-# The source list follows the release alone, because make exports it and a
-# recursive make for the other release would otherwise inherit it.
-export RELEASE           ?= 1.0
-export START_DIR          = build/$(DESIGN)
-export ECO_PATCH          = eco/release_1_1.patch
-export ECO_SOURCE         = build/eco/src
-export ECO_DESIGN         = build/eco/design.json
-
-ifeq ($(RELEASE),1.0)
-export BUILD_DIR          = build/$(DESIGN)
+# The main sources build release 1.2. Releases 1.0 and 1.1 are rebuilt from
+# their own commits (flow/Makefile.releases).
+export RELEASE            = 1.2
+export BUILD_DIR          = build/$(DESIGN)_1_2
 export RTL_FILES          = $(SOURCE_RTL_FILES)
-else ifeq ($(RELEASE),1.1)
-export BUILD_DIR          = build/$(DESIGN)_1_1
-export RTL_FILES          = $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
 
 # ============================================================================
 # Synthesis
@@ -106,6 +91,27 @@ export PLACE_DENSITY      = 0.68
 export PLACE_TIMING       = 1
 export LAYOUT_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
                             sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_antennanp
+
+# ============================================================================
+# Reset trees
+# ============================================================================
+
+# Each reset is rebuilt from its test-mode multiplexer after global
+# placement, with at most RESET_FANOUT loads (the kit's fanout limit) on a
+# buffer, none farther than RESET_MAX_REACH (um) from it, and at most
+# RESET_MAX_DEPTH levels. The sizes below are stepped up until the slew at
+# every load of the tree is under RESET_MAX_SLEW (ns, slow corner).
+export RESET_COUNT        = 2
+export RESET_FANOUT       = 8
+export RESET_MAX_REACH    = 1200
+export RESET_MAX_DEPTH    = 5
+export RESET_MAX_SLEW     = 0.50
+export RESET_BUFFERS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Stage whose routed trees are checked, and the least recovery and removal
+# slack (ns) that the check passes
+export RESET_STAGE       ?= 6_final
+export RESET_MIN_SLACK   ?= 0.0
 
 # ============================================================================
 # Clock tree
@@ -193,17 +199,12 @@ export GDS_FILES          = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 # Extraction
 # ============================================================================
 
-# Release 1.0 scales the extracted R and C together at each corner. From
-# release 1.1 on the corners are sign-off's: one extraction with the kit's
-# rules and cut resistances, the resistance at nominal in every corner, and
-# the ground and coupling capacitance scaled by the factor below.
-ifeq ($(RELEASE),1.0)
-export EXTRACT_RC_FACTOR  = slow 1.11 typ 1.00 fast 0.89
-else
+# The corners are sign-off's: one extraction with the kit's rules and cut
+# resistances, the resistance at nominal in every corner, and the ground and
+# coupling capacitance scaled by the factor below.
 export EXTRACT_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export EXTRACT_VIA_LEF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 export EXTRACT_CAP_FACTOR = slow 1.12 typ 1.00 fast 0.88
-endif
 
 # ============================================================================
 # Clock check
@@ -218,36 +219,13 @@ export CLOCK_GUARD       ?= 0.03
 export CLOCK_SKEW        ?= 0.6
 export CLOCK_SRAM_EARLY  ?= 0.2 0.3
 
-# The sinks of a change are told from the release that it starts from.
-ifneq ($(RELEASE),1.0)
-export CLOCK_BASE_NETLIST ?= $(START_DIR)/6_final.v
-endif
-
 # ============================================================================
-# ECO of release 1.1
+# Spare cells
 # ============================================================================
 
-# Latest extracted arrival (ns, slow corner) of a leaf that may take a new
-# register, so that the added load keeps the leaf and its sinks inside the
-# insertion window with the check's guard band
-export ECO_CLOCK_LEAF_LATEST = 2.60
-
-# Most leaves are full, so a new register is placed within this distance
-# (um) of the leaf that it joins. A leaf takes at most ECO_CLOCK_LEAF_SINKS
-# new registers, because six on one buf_2 leaf broke the clock slew limit.
-export ECO_CLOCK_REACH    = 50
-export ECO_CLOCK_LEAF_SINKS = 1
-
-# Extra cost (um) of tapping a signal from a net that is already at the
-# fanout limit, against a net with room further away
-export ECO_TAP_FULL       = 100
-
-# Setup margin (ns) of the repair on the new logic, which may resize and
-# buffer only new cells and nets
-export ECO_SETUP_MARGIN   = 0.40
-
-# Spare groups along the strip, one every ECO_SPARE_PITCH (um) in each half
-# of the core height, with these cells and counts in each
-export ECO_SPARE_PITCH    = 300
-export ECO_SPARE_CELLS    = sg13g2_sdfrbp_1 2 sg13g2_nand2_2 4 sg13g2_nor2_2 4 sg13g2_inv_2 2 \
+# Groups along the strip, one every SPARE_PITCH (um) in each half of the
+# core height, with these cells and counts in each. Release 1.1's groups,
+# placed before global placement.
+export SPARE_PITCH        = 300
+export SPARE_CELLS        = sg13g2_sdfrbp_1 2 sg13g2_nand2_2 4 sg13g2_nor2_2 4 sg13g2_inv_2 2 \
                             sg13g2_mux2_1 2 sg13g2_buf_2 2

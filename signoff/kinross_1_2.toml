@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# kinross.toml
-# Sign-off configuration of the receiver macro
+# kinross_1_2.toml
+# Sign-off configuration of release 1.2
 # ----------------------------------------------------------------------------
 
 include = "signoff/kinross.limits.toml"
+name    = "kinross-1.2"
 design  = "design.json"
 
 # ============================================================================
@@ -11,9 +12,21 @@ design  = "design.json"
 # ============================================================================
 
 [files]
-synth = "build/kinross/1_synth.v"
-def   = "build/kinross/6_final.def"
-gds   = "build/kinross/6_final.gds"
+synth = "build/kinross_1_2/1_synth.v"
+def   = "build/kinross_1_2/6_final.def"
+gds   = "build/kinross_1_2/6_final.gds"
+
+# ============================================================================
+# Frozen chip view
+# ============================================================================
+
+# Release 1.2 is laid out anew in release 1.0's outline, with its pins and
+# pin order, so that the chip's floorplan and column stay as they are. The
+# start holds release 1.0's die, core rows, tracks and pins.
+[frozen]
+start  = "signoff/kinross_1_0_start.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 replaces release 1.0 in the chip's floorplan, which keeps its outline and pins"
 
 # ============================================================================
 # Macros
@@ -41,10 +54,10 @@ sdc  = ["constraints/kinross.sdc"]
 # Decks
 # ============================================================================
 
-# The kit's extra rule sets are left out, as a release run of a block over
-# 10,000 cells leaves them out: single-threaded, they take over two hours on
-# this layout. Five of their six parts ran on a trial routed layout (run 05)
-# and found nothing; the sixth had not ended after 100 minutes.
+# The kit's extra rule sets are left out of the release run, as a release
+# run of a block over 10,000 cells leaves them out: single-threaded, their
+# largest part takes about 4.4 hours on this layout. They run once on their
+# own by make drc-extra.
 [decks]
 extra_rules = false
 
