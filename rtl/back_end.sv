@@ -57,6 +57,7 @@ module back_end #(
     logic sum_load;
     logic sum_add;
     logic sum_done;
+    logic sum_started;
 
     point_control #(.G(G)) points (
         .clock          (clock),
@@ -73,6 +74,7 @@ module back_end #(
         .sum_load       (sum_load),
         .sum_add        (sum_add),
         .sum_done       (sum_done),
+        .sum_started    (sum_started),
         .swap_request   (swap_request),
         .swap_pass      (swap_pass),
         .point_active   (point_active),
@@ -94,6 +96,7 @@ module back_end #(
         .sum_load       (sum_load),
         .sum_add        (sum_add),
         .sum_done       (sum_done),
+        .sum_started    (sum_started),
         .point_ready    (point_ready),
         .reference_real (reference_real),
         .reference_imag (reference_imag),

@@ -146,13 +146,23 @@ module cic_decimator (
     // Flags the one value below the range that rounds up onto -2^23. It
     // loads in every cycle, so at the round edge it still matches the scale
     // registers, which took the same shifted value one edge earlier.
-    logic scaled_one_below;
+    //
+    // The bits at and above the shift are compared with the constant moved
+    // up by the shift, which keeps the shifter off this path. From a shift
+    // of 60 the shifted value stays within 24 bits and never matches, while
+    // the moved constant would lose its sign bits, so the compare is held off.
+    logic [WIDTH-1:0] one_below_pattern;
+    logic             one_below_reachable;
+    logic             scaled_one_below;
+
+    assign one_below_pattern = ONE_BELOW_MINIMUM << cic_shift;
+    assign one_below_reachable = cic_shift < 6'd60;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             scaled_one_below <= 1'b0;
         end else begin
-            scaled_one_below <= shifted == ONE_BELOW_MINIMUM;
+            scaled_one_below <= one_below_reachable && (comb_result & ~below_mask) == one_below_pattern;
         end
     end
 

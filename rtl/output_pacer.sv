@@ -24,9 +24,10 @@ module output_pacer #(
     logic [INDEX_BITS-1:0] read_index;
     logic [COUNT_BITS-1:0] count;
     logic [14:0]           spacing;
+    logic                  spacing_active;
 
     // Release
-    assign release_valid = (count != 0) && (spacing == 0);
+    assign release_valid = (count != 0) && !spacing_active;
     assign release_data = entries[read_index];
 
     // Buffer entries
@@ -57,18 +58,25 @@ module output_pacer #(
         end
     end
 
-    // Spacing timer
+    // Spacing timer. Its nonzero flag is registered beside it, so that the
+    // release starts at registers. A reload (4R - 1) is odd and never zero.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             spacing <= '0;
+            spacing_active <= 1'b0;
         end else if (clear) begin
             spacing <= '0;
+            spacing_active <= 1'b0;
         end else if (release_valid) begin
             spacing <= {cic_ratio, 2'b00} - 15'd1;
+            spacing_active <= 1'b1;
         end else if (spacing != 0) begin
             spacing <= spacing - 15'd1;
+            spacing_active <= spacing != 15'd1;
         end
     end
+
+    spacing_active_matches : assert property (@(posedge clock) spacing_active == (spacing != 0));
 
     // A burst of G outputs per pass must always fit
     assert property (@(posedge clock) !(input_valid && !clear && count == COUNT_BITS'(G) && !release_valid));

@@ -11,6 +11,7 @@ module point_averager (
     input  logic        sum_load,
     input  logic        sum_add,
     input  logic        sum_done,
+    input  logic        sum_started,
     output logic        point_ready,
     output logic [55:0] reference_real,
     output logic [55:0] reference_imag,
@@ -40,11 +41,16 @@ module point_averager (
         end
     end
 
+    // The gated clock runs only on a load or an add, and a load comes only
+    // before the point has started, so the started copy selects in place of
+    // sum_load and the select starts at a register.
     always_ff @(posedge sum_clock) begin
         for (int channel = 0; channel < 4; channel++) begin
-            sums[channel] <= sum_load ? terms[channel] : sums[channel] + terms[channel];
+            sums[channel] <= sum_started ? sums[channel] + terms[channel] : terms[channel];
         end
     end
+
+    load_before_start : assert property (@(posedge clock) !sum_enable || (sum_load == !sum_started));
 
     assign reference_real = sums[0];
     assign reference_imag = sums[1];

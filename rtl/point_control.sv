@@ -20,6 +20,7 @@ module point_control #(
     output logic        sum_load,
     output logic        sum_add,
     output logic        sum_done,
+    output logic        sum_started,
     output logic        swap_request,
     output logic [13:0] swap_pass,
     output logic        point_active,
@@ -271,6 +272,10 @@ module point_control #(
     // The head's first output is compared a cycle ahead. Releases come at
     // least 4R cycles apart, and a point that joins the queue or becomes its
     // head is never released in the next cycle.
+    //
+    // sum_started is a copy of started for the averager's 224 sum bits, so
+    // that their select starts at a register of its own. Synthesis keeps
+    // both registers.
     logic        started;
     logic [15:0] remaining;
     logic [16:0] head_first;
@@ -302,12 +307,14 @@ module point_control #(
             tail <= '0;
             queued <= '0;
             started <= 1'b0;
+            sum_started <= 1'b0;
             remaining <= '0;
         end else if (flush) begin
             head <= '0;
             tail <= '0;
             queued <= '0;
             started <= 1'b0;
+            sum_started <= 1'b0;
             remaining <= '0;
         end else begin
             if (push) begin
@@ -321,10 +328,13 @@ module point_control #(
             // An abort of the only queued point also stops its sum.
             if (replace && queued == 1) begin
                 started <= 1'b0;
+                sum_started <= 1'b0;
             end else if (sum_done) begin
                 started <= 1'b0;
+                sum_started <= 1'b0;
             end else if (at_first) begin
                 started <= 1'b1;
+                sum_started <= 1'b1;
             end
 
             if (at_first) begin
@@ -336,6 +346,7 @@ module point_control #(
     end
 
     // Invariants
+    sum_started_matches : assert property (@(posedge clock) sum_started == started);
     assert property (@(posedge clock) !(release_valid && !flush && !started && queued != 0
                                         && head_due != (output_index == head_first)));
     assert property (@(posedge clock) !(stage1_valid && !flush && lag >= 16'(1 << LAG_BITS)));

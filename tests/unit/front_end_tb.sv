@@ -77,7 +77,8 @@ module front_end_tb;
         .cic_valid          (cic_valid),
         .cic_data           (cic_data),
         .point_strobe       (point_strobe),
-        .strobe_block       (strobe_block)
+        .strobe_block       (strobe_block),
+        .cic_clip_event     ()
     );
 
     // ------------------------------------------------------------------------
