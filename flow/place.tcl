@@ -20,6 +20,7 @@ set timing_driven [expr {$::env(PLACE_TIMING) ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/scan_stitch.tcl
+source flow/reset_tree.tcl
 
 # ============================================================================
 # Repair
