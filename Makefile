@@ -39,6 +39,7 @@ unit-test:
 	sh tests/unit/control_run.sh 7
 	bash tests/unit/back_end_run.sh
 	sh tests/unit/filter_engine_run.sh
+	sh tests/unit/path_run.sh
 
 column:
 	bash tests/column/run.sh
