@@ -180,7 +180,8 @@ puts [format "Clock balance: %d buffers resized, leaves at %.3f to %.3f ns" [dic
 # ============================================================================
 
 # The SRAM chains are aimed again at the balanced registers, by the size
-# of their last buffer alone, so that the extracted wires stay valid.
+# of their last buffer, and of their first where that is not enough, so
+# that the extracted wires stay valid.
 proc refresh_parasitics {} {}
 
 set total 0.0
@@ -198,6 +199,9 @@ foreach iterm [sram_clock_pins] {
         $inst setDoNotTouch 0
     }
     size_tail $iterm [lindex $chain end]
+    if {abs([sram_arrival $iterm] - $sram_target) > 0.02 && [llength $chain] > 1} {
+        size_ends $iterm [lindex $chain 0] [lindex $chain end]
+    }
     foreach inst $chain {
         $inst setDoNotTouch 1
     }

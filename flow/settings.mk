@@ -124,12 +124,14 @@ export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.15
 
 # SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns) on the
-# estimates, which the routed block reads about 0.05 ns shorter. Each
+# estimates. With the corners extracted as sign-off defines them, the routed
+# block reads that lead within about 0.02 ns of the estimate, so the aim is
+# the middle of the clock check's window. Each
 # chain is launched by CTS_SRAM_CELL beside a tree net within
 # CTS_SRAM_REACH (um) of the pin, takes step cells at the pin and ends in
 # one of CTS_SRAM_SIZES. CTS_SRAM_DELAY (ns) is the first guess of a new
 # chain's delay.
-export CTS_SRAM_EARLY     = 0.30
+export CTS_SRAM_EARLY     = 0.25
 export CTS_SRAM_REACH     = 600
 export CTS_SRAM_CELL      = sg13g2_buf_8
 export CTS_SRAM_STEP_CELL = sg13g2_buf_2

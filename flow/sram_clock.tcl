@@ -144,6 +144,28 @@ proc size_tail {iterm tail} {
     refresh_parasitics
 }
 
+# Sizes both ends of a chain of two or more cells, for a pin that the tail
+# alone cannot bring to its aim. Only masters change, so the wires stay.
+proc size_ends {iterm head tail} {
+    global sram_target
+    set best_head  [[$head getMaster] getName]
+    set best_tail  [[$tail getMaster] getName]
+    set best_error [expr {abs([sram_arrival $iterm] - $sram_target)}]
+    foreach name $::env(CTS_SRAM_SIZES) {
+        $head swapMaster [[ord::get_db] findMaster $name]
+        size_tail $iterm $tail
+        set error [expr {abs([sram_arrival $iterm] - $sram_target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_head  $name
+            set best_tail  [[$tail getMaster] getName]
+        }
+    }
+    $head swapMaster [[ord::get_db] findMaster $best_head]
+    $tail swapMaster [[ord::get_db] findMaster $best_tail]
+    refresh_parasitics
+}
+
 # Adds step buffers at the SRAM while the pin is early by more than a step
 # takes, or takes them out while it is late, then picks the feed and sizes
 # the tail.

@@ -7,12 +7,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-release=${RELEASE:-1.0}
-if [ "$release" = 1.0 ]; then
-    build=${BUILD:-$root/build/scan}
-else
-    build=${BUILD:-$root/build/scan_${release//./_}}
-fi
+build=${BUILD:-$root/build/scan_1_2}
 seed=${SEED:-1}
 damaged_chain=7
 export OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
@@ -26,7 +21,7 @@ for argument in "$@"; do
         *)             netlist=$argument ;;
     esac
 done
-netlist=$(realpath -m "${netlist:-$root/${BUILD_DIR:-build/kinross}/6_final.v}")
+netlist=$(realpath -m "${netlist:-$root/${BUILD_DIR:-build/kinross_1_2}/6_final.v}")
 report=$(realpath -m "${REPORT:-$(dirname "$netlist")/reports/scan_chains.txt}")
 
 fail() {
