@@ -221,6 +221,11 @@ foreach {bus width} {config_addr 12 config_wdata 32 config_rdata 32 scan_in 16 s
 
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# The pin placer follows the netlist, so the pins are then set exactly as
+# release 1.0 has them, with its shapes, layers and order, which the chip's
+# floorplan keeps.
+read_def -incremental $::env(START_PINS)
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -114,7 +114,7 @@ global_route -end_incremental
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
 detailed_placement

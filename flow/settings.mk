@@ -59,6 +59,10 @@ export SIGNAL_LAYERS      = Metal2-Metal5
 export MACRO_HALO         = 5.0
 export MACRO_CHANNEL      = 40.0
 
+# Release 1.0's die, rows, SRAM places and pins, which release 1.2 keeps
+export START_DEF          = signoff/kinross_1_0_start.def
+export START_PINS         = $(BUILD_DIR)/2_0_start_pins.def
+
 # Pin pairs, x from the core's west edge in um
 export TRIGGER_PAIR_X     = 300.0
 export CHAIN_PAIR_WEST    = 3900.0
@@ -158,6 +162,12 @@ export GRT_CLOCK_AIM      = 2.42
 export GRT_QUARTER_STEP   = 0.06
 export GRT_QUARTER_FIRST  = sg13g2_buf_16 sg13g2_buf_8
 export GRT_QUARTER_LAST   = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+
+# Slew and capacitance margins (%) of the last repair before routing. Sign-off
+# reads the slow corner with 1.12 times the capacitance, which took long
+# buffered tie nets past the slew limit at margin 0.
+export GRT_SLEW_MARGIN    = 15
+export GRT_CAP_MARGIN     = 10
 
 export GRT_SETUP_MARGIN   = 0.05
 export GRT_HOLD_MARGIN    = 0.08

@@ -22,7 +22,7 @@ gds   = "build/kinross_1_2/6_final.gds"
 
 # Release 1.2 is laid out anew in release 1.0's outline, with its pins and
 # pin order, so that the chip's floorplan and column stay as they are. The
-# start holds release 1.0's die, core rows, tracks and pins.
+# start holds release 1.0's die, core rows, tracks, SRAM macros and pins.
 [frozen]
 start  = "signoff/kinross_1_0_start.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
