@@ -114,7 +114,8 @@ global_route -end_incremental
 # ============================================================================
 
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
+    -max_wire_length $::env(GRT_MAX_WIRE)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
 detailed_placement

@@ -163,11 +163,14 @@ export GRT_QUARTER_STEP   = 0.06
 export GRT_QUARTER_FIRST  = sg13g2_buf_16 sg13g2_buf_8
 export GRT_QUARTER_LAST   = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 
-# Slew and capacitance margins (%) of the last repair before routing. Sign-off
-# reads the slow corner with 1.12 times the capacitance, which took long
-# buffered tie nets past the slew limit at margin 0.
+# Slew and capacitance margins (%) and the longest wire (um) of the last
+# repair before routing. Branches of the buffered tie nets to the registers
+# without reset spanned up to 1.75 mm from an inverter of the smallest size,
+# which sign-off read at 2.64 ns of slew (limit 2.507) while the flow's own
+# extraction left those loads unjoined and read 0.58 ns.
 export GRT_SLEW_MARGIN    = 15
 export GRT_CAP_MARGIN     = 10
+export GRT_MAX_WIRE       = 800
 
 export GRT_SETUP_MARGIN   = 0.05
 export GRT_HOLD_MARGIN    = 0.08
