@@ -211,14 +211,16 @@ foreach iterm [sram_clock_pins] {
 }
 
 # ============================================================================
-# Hold repair and routing
+# Setup and hold repair and routing
 # ============================================================================
 
-# The earlier branches launch earlier, so hold is repaired again on the
-# extracted wires before the changed nets are routed.
+# Setup is repaired on the extracted wires, where long nets read their real
+# delay, and then hold, since the earlier branches launch earlier. The
+# changed nets are routed after both.
 report_corner_slacks ${report}_slack_balanced.txt
 global_route -start_incremental
 detailed_placement
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -198,9 +198,10 @@ export ECO_CLOCK_ROUNDS   = 3
 export ECO_CLOCK_SLEW     = 0.20
 
 # SRAM lead over the balanced registers (ns, slow corner, extracted), and
-# the hold margin of the repair that follows the balance
+# the hold and setup margins of the repair that follows the balance
 export ECO_SRAM_EARLY     = 0.25
 export ECO_HOLD_MARGIN    = 0.03
+export ECO_SETUP_MARGIN   = 0.40
 
 # ============================================================================
 # Finish
