@@ -33,3 +33,20 @@ kinross-1.1,setup_slack_ns,0.305802
 kinross-1.1,synth_cells,161533
 kinross-1.1,timed_endpoints,83618
 kinross-1.1,wire_length_um,8.11868e+06
+kinross-1.2,bench_chain_pass_cycles,2
+kinross-1.2,bench_regeneration_cycles,1500
+kinross-1.2,bench_tap_products_per_thousand_cycles,16000
+kinross-1.2,bench_trigger_gate_cycles,3
+kinross-1.2,cell_area_um2,2.89868e+06
+kinross-1.2,core_area_um2,4.96175e+06
+kinross-1.2,die_area_um2,5.04639e+06
+kinross-1.2,excepted_endpoints,3430
+kinross-1.2,exceptions,14
+kinross-1.2,hold_slack_ns,0.056778
+kinross-1.2,max_delays_ns,48
+kinross-1.2,period_ns,8
+kinross-1.2,power_mw,143.947
+kinross-1.2,setup_slack_ns,0.471195
+kinross-1.2,synth_cells,163336
+kinross-1.2,timed_endpoints,83630
+kinross-1.2,wire_length_um,8.18035e+06
