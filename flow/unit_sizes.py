@@ -33,6 +33,7 @@ HIERARCHY = [
     (r"filter\.sequencer\.", "sequencer", "sequencer"),
     (r"filter\.buffer\.", "CIC buffer and history", "CIC output buffer"),
     (r"filter\.history_", "CIC buffer and history", "history rings"),
+    (r"filter\.fir[12]_clip_event", "register file and port", "clip events"),
     (r"filter\.(fir2_|clear)", "CIC buffer and history", "FIR2 output"),
     (r"filter\.(bank_|coefficient_)", "coefficient banks", "bank ports"),
     (r"banks\.", "coefficient banks", "bank control"),
@@ -47,19 +48,21 @@ HIERARCHY = [
     (r"registers\.", "register file and port", "register file"),
     (r"port\.", "register file and port", "register port"),
     (r"(sample|config)_reset_synchronizer\.", "top", "reset synchronizers"),
+    (r"spare_", "spares", "spare groups"),
 ]
 HIERARCHY = [(re.compile(pattern), unit, block) for pattern, unit, block in HIERARCHY]
 
 UNIT_ORDER = ["front end", "lane group *", "sequencer", "CIC buffer and history",
               "FIR1 coefficient table", "coefficient banks", "coefficient generator",
-              "back end", "register file and port", "clock gates", "top", "tie nets", "scan enable",
+              "back end", "register file and port", "clock gates", "top", "spares", "tie nets", "scan enable",
               "shared", "unconnected", "clock tree"]
 
 # Names that the layout flow gives the cells that it inserts
 INSERTED = [
     (re.compile(r"(clkbuf|clock)_"), "clock tree"),
     (re.compile(r"hold\d"), "hold"),
-    (re.compile(r"(rebuffer|fanout|load_slew|max_cap|split|wire|input|output)\d"), "repair"),
+    (re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|input|output)\d"), "repair"),
+    (re.compile(r"reset_tree_"), "repair"),
     (re.compile(r"remap\d"), "logic"),
     (re.compile(r"(sram_diode_|ANTENNA_)\d"), "antenna"),
     (re.compile(r"FILLER_"), "fill"),
