@@ -262,3 +262,84 @@ release 1.1.
      - The goal is derived from every kind of added cell (specification,
        section 14.6) and confirmed by a trial ECO run.
      - sign-off's goals check in run 10
+
+5 Release 1.2
+=============
+
+The plan of release 1.2 (release 1.1's function laid out from synthesis to
+GDS in release 1.0's outline, with its pins and pin order) was read against
+the requirements, the repository at release 1.1 and sign-off's notes. Six
+faults were shown, and the plan was corrected before the work. They are
+listed below with the fix and the test or run that covers each. Run 13 is
+the release run of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 19
+     - Once the main sources hold release 1.1's function, neither earlier
+       release can be rebuilt. The patch of release 1.1 no longer applies to
+       them, release 1.0's layout stages would read scripts that release 1.2
+       changes, and no digest of either final layout is committed to compare
+       a rebuild with.
+     - serious
+     - Each earlier release is built from its own commit with that commit's
+       scripts, in a copy under build/. The SHA-256 digest of each final DEF
+       is committed, and make compares the rebuild with it.
+     - ``make rebuild-1.0`` and ``make rebuild-1.1`` in run 12, both byte
+       for byte, and again in the release run
+   * - 20
+     - Spare groups placed before global placement stop the scan stitch,
+       because a spare scan flop with its clock tied low has no clock port.
+       A spare flop that is dont_touch also stops the tree builder.
+     - serious
+     - The stitch leaves ``spare_*`` out by name, for the reason that the
+       floorplan and scan check gives. The spare flops get dont_touch only
+       after the clock tree.
+     - the flow through the clock tree in CI, and the floorplan and scan
+       check, which counts 630 spare cells and 60 spare flops
+   * - 21
+     - The frozen start of release 1.2 had no core, and its checks read
+       release 1.0's build (the base of the view comparison and the base
+       netlist of the clock check), so a clean checkout could not sign it off.
+     - serious
+     - A committed start DEF holds release 1.0's die, core rows, SRAM macros
+       and pins, the view base is committed, and the clock check of release
+       1.2 compares with no earlier netlist.
+     - ``make signoff`` for release 1.2 from a clean checkout with no build
+       of release 1.0 (run 14)
+   * - 22
+     - The extra DRC run and the third attempt at release 1.1's equivalence
+       item had no slot of time or memory. Part 0 of the extra rule sets
+       holds 181 rules at about 87 s a rule, or about 4.4 hours, and a
+       sign-off run beside it takes over 30 GB.
+     - moderate
+     - Each gets a slot of its own with a wall-clock bound and raised
+       time-outs, and no sign-off run beside it. Release 1.1 is judged
+       under the release bars only by a whole ``--release`` run.
+     - run 12 for the equivalence attempt (3,744 s in a slot of its own,
+       1.6 GB). The extra DRC run on release 1.2's GDS (``make drc-extra``,
+       time-outs times 8) has not been made yet and is listed as open.
+   * - 23
+     - The reset trees would have been rooted at the synchronizers. The
+       output of each synchronizer has one load, its test-mode multiplexer,
+       and every register reset pin is driven from that multiplexer.
+     - moderate
+     - Each tree is rooted at the output of its test-mode multiplexer, found
+       by query from the reset pins, and removal is reported in shift mode
+       as well.
+     - ``make report-resets`` at every corner in both modes in the release
+       run
+   * - 24
+     - CI would have kept placing and routing release 1.0, so no landing of
+       release 1.2 was placed, routed or proved in CI.
+     - moderate
+     - CI runs release 1.2's flow and proves its routed netlist, spares
+       included, equal to the RTL.
+     - CI's log in a clean clone (run 14)

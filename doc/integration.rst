@@ -7,6 +7,12 @@
 Kinross-PRD receiver macro: integration
 ==========================================
 
+Release 1.2 is the release that the chip takes. It replaces releases 1.0
+and 1.1 and keeps release 1.0's outline, pins and pin order, so sections 1
+to 5 hold for it as written, with the figures of release 1.0's layout (run
+09) where a section gives them. Section 7 gives release 1.2's figures beside
+those of the earlier releases.
+
 1 Column
 ========
 
@@ -238,3 +244,81 @@ specification). The ECO's antenna repair wired config_req, config_addr[0],
 the register port's 16 ns budget. At the typical corner most arcs grow by
 about 5%, because release 1.0's typical view was extracted at 0.90 of
 nominal.
+
+7 Release 1.2
+=============
+
+Release 1.2 holds release 1.1's function and is laid out anew from
+synthesis, so it replaces releases 1.0 and 1.1 for the chip. Against release
+1.0 it changes the items below and nothing else.
+
+* STATUS bits 5 to 7 (CIC_CLIPPED, FIR1_CLIPPED, FIR2_CLIPPED) and the CIC
+  underflow fix, as release 1.1 has them (section 6).
+* 630 spare cells in 30 groups along the strip, placed as release 1.1's and
+  fixed before placement (specification, section 13.1), for a later fix in
+  metal alone.
+* Planned reset trees (specification, section 13.2). The reset pins'
+  requirements of section 3 stay as they are.
+
+The outline, the pins with their shapes and layers, and the pin order are
+release 1.0's. Sign-off's frozen check holds them against a committed copy
+of release 1.0's die, rows, SRAM places and pins, and ``make compare-views``
+finds the LEF's size, its 303 pins and the 301 rows of the pin order equal to
+release 1.0's. The SRAMs stand where release 1.0 has them. The views are
+written from release 1.2's final layout and extracted as sign-off defines its
+corners (section 6), so the interconnect column of the corner table in
+section 5 reads nominal R with C x 1.12 and C x 0.88 for release 1.2.
+
+The clock figures of the three releases at the slow corner, as the project's
+clock check reads them on each extracted layout, are listed below.
+
+===========================  ==============  ==============  ==============
+sample_clk, slow (ns)        Release 1.0     Release 1.1     Release 1.2
+===========================  ==============  ==============  ==============
+every sink                   2.267 to 2.652  2.267 to 2.632  2.305 to 2.640
+registers                    2.491 to 2.652  2.471 to 2.632  2.524 to 2.640
+register mean                2.556           2.539           2.574
+SRAM lead on register mean   0.240 to 0.289  0.237 to 0.272  0.221 to 0.269
+skew over every sink         0.385           0.365           0.335
+config_clk, every sink       1.094 to 1.115  1.090 to 1.110  1.057 to 1.092
+===========================  ==============  ==============  ==============
+
+Release 1.0's figures come from its own extraction (R and C scaled
+together), the others from sign-off's corners. At the typical and fast
+corners release 1.2 reads 1.497 to 1.741 ns over every sink with a register mean of 1.677 ns and 0.244 ns of skew at the typical corner, and 1.051 to 1.240 ns, 1.181 ns and 0.188 ns at the fast corner (run 14). The clock gates' own clock pins lie at 1.766 to 2.216 ns at the slow corner.
+
+The models' main figures at the slow corner are listed below for the three
+releases, each read at the first point of its tables (no input slew, no
+load). The setup and hold arcs are the largest over the ports of each
+clock.
+
+=================================  ===========  ===========  ===========
+Arc (slow, ns)                     Release 1.0  Release 1.1  Release 1.2
+=================================  ===========  ===========  ===========
+minimum period, sample_clk         7.467        7.696        7.528
+setup, sample_clk ports            1.905        1.921        2.272
+hold, sample_clk ports             2.017        2.001        1.942
+setup, config_clk ports            1.464        1.409        3.725
+clock tree, latest                 2.598        2.579        2.633
+=================================  ===========  ===========  ===========
+
+The minimum period of release 1.2 reads 7.528 ns, as the model takes the
+worst register path of the block (specification, section 16.1). The
+config_clk port arcs grow by about 2.3 ns, as the register port logic
+lies farther from its pins than in release 1.0, and stay far inside the
+register port's 16 ns budget. Setup arcs of the sample_clk ports grow by
+up to 0.37 ns, and the port budgets hold at every corner (sign-off, run
+14).
+
+Inside the block the resets meet recovery and removal at every corner in
+both modes (``make report-resets``, run 14). The sample reset's tree meets recovery by 2.530 ns at the slow corner in
+the functional mode and removal by 1.273 ns at the fast corner, and its
+arrivals spread over 0.835 ns at the slow corner. The config reset's tree
+meets removal by 1.883 ns and spreads over 0.049 ns. In shift mode, where
+test_mode passes the reset pins straight to the trees, the trees' removal is
+2.267 and 2.047 ns at the fast corner, and the worst removal of the block is
+that of the config synchronizer's flops, which config_rst_n clears
+directly: 0.057 ns at the fast corner (0.027 ns in release 1.0).
+
+The layout draws 143.9 mW on the workload at the typical corner (run
+14), 22.9 mW of it in the clock tree, against 143.0 mW for release 1.0.
