@@ -131,3 +131,30 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,850,950 / 2,869,530
+   * - 12
+     - 5beddd5
+     - rebuilds of releases 1.0 and 1.1; release 1.1's equivalence item
+     - +0.533 / +0.306
+     - 0
+     - +0.027 / +0.027
+     - 0
+     - 0
+     - 2,850,950 / 2,869,530
+   * - 13
+     - 736d482 to 7c87749
+     - release 1.2, working layouts, sign-off
+     - +0.471
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 2,898,680
+   * - 14
+     - 3364886
+     - release 1.2, release run from a clean checkout
+     - +0.471
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 2,898,695
