@@ -77,6 +77,10 @@ and release 1.0's rebuild matched the committed start DEF and view base.
    views_base: PASS, tests/cases/views_base equals the pin views of
               build/rebuild_1_0/src/build/kinross/views
 
+In a clone of depth 1, which lacks the earlier commits, ``make
+rebuild-1.0`` stopped at once with the message that commit 7887d3a is not
+in the checkout's history, as it must.
+
 5 CI
 ====
 
