@@ -103,4 +103,4 @@ $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/bench build/rebuild_1_0 build/rebuild_1_1
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/bench build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2
