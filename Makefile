@@ -17,13 +17,13 @@ SIGNOFF_CONFIG  = signoff/kinross_1_2.toml
 SIGNOFF_NAME    = kinross-1.2
 
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state bench-signoff early signoff drc-extra clean
+.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-TEST_TARGETS = model-test unit-test column four-state bench-signoff place check-floorplan early \
+TEST_TARGETS = model-test unit-test column four-state slices bench-signoff place check-floorplan early \
                final check-route equivalence-routed scan
 
 test: $(TEST_TARGETS)
@@ -40,6 +40,7 @@ unit-test:
 	bash tests/unit/back_end_run.sh
 	sh tests/unit/filter_engine_run.sh
 	sh tests/unit/path_run.sh
+	sh tests/unit/cic_slices_run.sh
 
 column:
 	bash tests/column/run.sh
@@ -47,6 +48,10 @@ column:
 four-state:
 	bash tests/four_state/run.sh
 	bash tests/four_state/run.sh --expect-fail
+
+slices:
+	bash tests/slices/run.sh
+	bash tests/slices/run.sh --expect-fail
 
 # ============================================================================
 # Routed layout
@@ -103,4 +108,4 @@ $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/bench build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2

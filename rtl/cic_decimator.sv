@@ -8,6 +8,7 @@ module cic_decimator (
     input  logic               reset_n,
     input  logic               scan_enable,
     input  logic               arm,
+    input  logic [12:0]        cic_ratio,
     input  logic [5:0]         cic_shift,
     input  logic signed [23:0] sample,
     input  logic               sample_first,
@@ -57,17 +58,99 @@ module cic_decimator (
     end
 
     // ------------------------------------------------------------------------
+    // Slices
+    // ------------------------------------------------------------------------
+
+    // Bits 0 to 38 serve R = 8. Each slice above is switched on once the
+    // bit growth of the ratio, 24 + 5 ceil(log2 R), reaches it.
+    localparam int BASE_BITS  = 39;
+    localparam int SLICES     = 3;
+    localparam int SLICE_BITS = 15;
+
+    // The ratio is fixed while armed, so the enables load only while
+    // disarmed and no path from the register file reaches the datapath.
+    logic [SLICES-1:0] slice_on;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            slice_on <= '1;
+        end else if (!arm) begin
+            slice_on <= {cic_ratio > 13'd512, cic_ratio > 13'd64, cic_ratio > 13'd8};
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Integrators
     // ------------------------------------------------------------------------
 
     // Stage k takes sample n in the cycle after stage k - 1, so every stage
     // adds the new value of the one before it.
+    logic [BASE_BITS-1:0]  integrator_base [ORDER];
+    logic [ORDER-1:0]      base_carry;
     logic signed [WIDTH-1:0] integrator [ORDER];
 
-    always_ff @(posedge clock) begin
-        integrator[0] <= (integrator_first[0] ? '0 : integrator[0]) + WIDTH'(sample);
-        for (int stage = 1; stage < ORDER; stage++) begin
-            integrator[stage] <= (integrator_first[stage] ? '0 : integrator[stage]) + integrator[stage-1];
+    for (genvar stage = 0; stage < ORDER; stage++) begin : integrator_stage
+        logic [BASE_BITS-1:0] addend;
+        logic [BASE_BITS-1:0] base_sum;
+
+        if (stage == 0) begin : from_sample
+            assign addend = BASE_BITS'(sample);
+        end else begin : from_stage
+            assign addend = integrator_base[stage-1];
+        end
+
+        assign {base_carry[stage], base_sum} = {1'b0, integrator_first[stage] ? '0 : integrator_base[stage]}
+                                             + {1'b0, addend};
+
+        always_ff @(posedge clock) begin
+            integrator_base[stage] <= base_sum;
+        end
+
+        assign integrator[stage] = {integrator_slice_block[2].stage_block[stage].value,
+                                    integrator_slice_block[1].stage_block[stage].value,
+                                    integrator_slice_block[0].stage_block[stage].value,
+                                    integrator_base[stage]};
+    end
+
+    // A slice that is off keeps its clock stopped and its carry and sample
+    // sign held at zero. The restart clocks every slice, and each stage then
+    // clears to the zero of the stage before it, which cleared a cycle earlier.
+    logic [SLICES-1:0] integrator_clock;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : integrator_slice_block
+        logic [ORDER-1:0] carry_in;
+        logic [ORDER-1:0] carry_out;
+
+        clock_gate gate (
+            .clock       (clock),
+            .enable      (slice_on[slice] | (|integrator_first)),
+            .test_enable (scan_enable),
+            .gated_clock (integrator_clock[slice])
+        );
+
+        for (genvar stage = 0; stage < ORDER; stage++) begin : stage_block
+            logic [SLICE_BITS-1:0] value;
+            logic [SLICE_BITS-1:0] addend;
+            logic [SLICE_BITS-1:0] slice_sum;
+
+            if (slice == 0) begin : above_base
+                assign carry_in[stage] = base_carry[stage] & slice_on[slice];
+            end else begin : above_slice
+                assign carry_in[stage] = integrator_slice_block[slice-1].carry_out[stage] & slice_on[slice];
+            end
+
+            if (stage == 0) begin : from_sample
+                assign addend = {SLICE_BITS{sample[23] & slice_on[slice]}};
+            end else begin : from_stage
+                assign addend = stage_block[stage-1].value;
+            end
+
+            assign {carry_out[stage], slice_sum} = {1'b0, integrator_first[stage] ? '0 : value}
+                                                 + {1'b0, addend} + (SLICE_BITS+1)'(carry_in[stage]);
+
+            always_ff @(posedge integrator_clock[slice]) begin
+                value <= slice_sum;
+            end
         end
     end
 
@@ -75,11 +158,20 @@ module cic_decimator (
     // Combs on gated clocks
     // ------------------------------------------------------------------------
 
+    // The last stage's output takes the sign of the top working bit into
+    // every slice that is off, once per R cycles, so the scale and flag
+    // registers below still see the full 84-bit value.
     logic [ORDER-1:0] comb_clock;
 
     for (genvar stage = 0; stage < ORDER; stage++) begin : comb_stage
-        logic signed [WIDTH-1:0] comb_input;
-        logic signed [WIDTH-1:0] comb_delay;
+        logic [WIDTH-1:0]      comb_input;
+        logic [BASE_BITS-1:0]  delay_base;
+        logic [BASE_BITS-1:0]  output_base;
+        logic [BASE_BITS-1:0]  difference_base;
+        logic                  base_borrow;
+        logic [SLICE_BITS-1:0] difference_slice [SLICES];
+        logic [SLICES:0]       borrow;
+        logic [SLICES-1:0]     slice_clock;
         logic signed [WIDTH-1:0] comb_output;
 
         if (stage == 0) begin : from_integrator
@@ -95,15 +187,86 @@ module cic_decimator (
             .gated_clock (comb_clock[stage])
         );
 
-        always_ff @(posedge comb_clock[stage]) begin
-            if (comb_clear[stage]) begin
-                comb_delay <= '0;
-                comb_output <= '0;
-            end else begin
-                comb_delay <= comb_input;
-                comb_output <= comb_input - comb_delay;
+        assign {base_borrow, difference_base} = {1'b0, comb_input[BASE_BITS-1:0]} - {1'b0, delay_base};
+        assign borrow[0] = base_borrow;
+
+        for (genvar slice = 0; slice < SLICES; slice++) begin : slice_block
+            localparam int LOW = BASE_BITS + SLICE_BITS * slice;
+
+            logic [SLICE_BITS-1:0] delay;
+
+            assign {borrow[slice+1], difference_slice[slice]} =
+                {1'b0, comb_input[LOW +: SLICE_BITS]} - {1'b0, delay}
+                - (SLICE_BITS+1)'(borrow[slice] & slice_on[slice]);
+
+            clock_gate gate (
+                .clock       (clock),
+                .enable      ((comb_strobe[stage] & slice_on[slice]) | comb_clear[stage]),
+                .test_enable (scan_enable),
+                .gated_clock (slice_clock[slice])
+            );
+
+            always_ff @(posedge slice_clock[slice]) begin
+                if (comb_clear[stage]) begin
+                    delay <= '0;
+                end else begin
+                    delay <= comb_input[LOW +: SLICE_BITS];
+                end
             end
         end
+
+        always_ff @(posedge comb_clock[stage]) begin
+            if (comb_clear[stage]) begin
+                delay_base <= '0;
+                output_base <= '0;
+            end else begin
+                delay_base <= comb_input[BASE_BITS-1:0];
+                output_base <= difference_base;
+            end
+        end
+
+        logic [SLICE_BITS-1:0] output_slice [SLICES];
+
+        if (stage < ORDER - 1) begin : inner
+            for (genvar slice = 0; slice < SLICES; slice++) begin : output_block
+                logic [SLICE_BITS-1:0] value;
+
+                always_ff @(posedge slice_clock[slice]) begin
+                    if (comb_clear[stage]) begin
+                        value <= '0;
+                    end else begin
+                        value <= difference_slice[slice];
+                    end
+                end
+
+                assign output_slice[slice] = value;
+            end
+        end else begin : last
+            logic top_bit;
+
+            assign top_bit = slice_on[2] ? difference_slice[2][SLICE_BITS-1]
+                           : slice_on[1] ? difference_slice[1][SLICE_BITS-1]
+                           : slice_on[0] ? difference_slice[0][SLICE_BITS-1]
+                           : difference_base[BASE_BITS-1];
+
+            for (genvar slice = 0; slice < SLICES; slice++) begin : output_block
+                logic [SLICE_BITS-1:0] value;
+
+                always_ff @(posedge comb_clock[stage]) begin
+                    if (comb_clear[stage]) begin
+                        value <= '0;
+                    end else if (slice_on[slice]) begin
+                        value <= difference_slice[slice];
+                    end else begin
+                        value <= {SLICE_BITS{top_bit}};
+                    end
+                end
+
+                assign output_slice[slice] = value;
+            end
+        end
+
+        assign comb_output = {output_slice[2], output_slice[1], output_slice[0], output_base};
     end
 
     logic signed [WIDTH-1:0] comb_result;
@@ -215,6 +378,12 @@ module cic_decimator (
 
     clear_apart_from_strobe : assert property (@(posedge clock)
         !(comb_strobe[0] && comb_clear[0]));
+
+    slices_nest : assert property (@(posedge clock)
+        (!slice_on[2] || slice_on[1]) && (!slice_on[1] || slice_on[0]));
+
+    ratio_held_while_armed : assert property (@(posedge clock)
+        !arm || slice_on == {cic_ratio > 13'd512, cic_ratio > 13'd64, cic_ratio > 13'd8});
 
     clip_with_result : assert property (@(posedge clock)
         !clip_event || result_valid);

@@ -149,6 +149,7 @@ module front_end (
             .reset_n      (reset_n),
             .scan_enable  (scan_enable),
             .arm          (arm),
+            .cic_ratio    (cic_ratio),
             .cic_shift    (cic_shift),
             .sample       (channel[index]),
             .sample_first (first_delay[FLAG_DELAY-1]),
