@@ -183,6 +183,7 @@ module lane_group #(
             .clock              (clock),
             .reset_n            (reset_n),
             .accumulator_clocks (accumulator_clocks),
+            .accumulate_enable  (accumulate_enable),
             .select_history     (control_fir2),
             .slot               (control_slot),
             .history_sample     (history_samples[24*channel +: 24]),

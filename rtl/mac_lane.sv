@@ -7,6 +7,7 @@ module mac_lane (
     input  logic                clock,
     input  logic                reset_n,
     input  logic [4:0]          accumulator_clocks,
+    input  logic [4:0]          accumulate_enable,
     input  logic                select_history,
     input  logic [1:0]          slot,
     input  logic [23:0]         history_sample,
@@ -54,17 +55,21 @@ module mac_lane (
 
     // Accumulate
     // Each accumulator runs on its own gated clock, so only the selected one
-    // takes the sum and none needs a hold multiplexer.
+    // takes the sum and none needs a hold multiplexer. The idle ones see a
+    // zero operand, so that their adders stay still while the product moves.
     assign addend = 48'(product);
 
     for (genvar index = 0; index < 5; index++) begin : accumulator_block
         logic [47:0] value;
+        logic [47:0] operand;
+
+        assign operand = addend & {48{accumulate_enable[index]}};
 
         always_ff @(posedge accumulator_clocks[index]) begin
             if (load) begin
-                value <= addend;
+                value <= operand;
             end else begin
-                value <= value + addend;
+                value <= value + operand;
             end
         end
 
