@@ -1298,3 +1298,82 @@ In run 14, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
 commit 3364886 built release 1.2 and gave SIGNOFF PASS under the release
 bars, with 31 checks passed and the lock compared, and every own check
 passed. The extra rule sets have not run on release 1.2's GDS yet.
+
+17 Release 1.3
+==============
+
+Release 1.3 holds the function of release 1.2, bit for bit at every port and
+at every register that the testbench or the interface specification names,
+and keeps release 1.0's outline, pins, pin order, clock insertion window and
+SRAM places. It saves power in three ways: the CIC integrators and combs are
+cut into slices that follow the ratio, the idle accumulators of each MAC lane
+see a zero operand, and register groups that load on a rarely asserted enable
+run on clock gates of their own. Each measure was chosen from the power
+report of release 1.2's layout by unit and by cell class (run 15).
+
+17.1 CIC slices
+---------------
+
+A CIC output needs ``W(R) = 24 + 5 ceil(log2 R)`` bits, 39 at ``R = 8``.
+Each integrator and comb is cut into a base of bits 0 to 38 and three
+slices of 15 bits. A slice is switched on when the ratio needs any of its
+bits, as listed below.
+
+=====  =======  ===============  ==================  =================
+Slice  Bits     Switched on for  Width when topmost  Ratios served
+=====  =======  ===============  ==================  =================
+base   0..38    every ratio      39                  R = 8
+1      39..53   R >= 9           54                  9 to 64
+2      54..68   R >= 65          69                  65 to 512
+3      69..83   R >= 513         84                  513 to 4,096
+=====  =======  ===============  ==================  =================
+
+The three enables are decoded from ``CIC_RATIO`` and registered inside each
+decimator while it is disarmed, since the ratio is fixed while armed. No
+path from the register file therefore reaches the datapath. A slice that is
+off has its clock stopped, and its carry into the integrators, its borrow
+into the combs and the sample's sign are held at zero, so its adders stay
+still. The restart clocks every integrator slice and clears every comb
+slice, so each stage clears to the zero of the stage before it. Because
+two's-complement sums wrap, the working bits are exact modulo ``2^W'``, with
+``W'`` the width of the slices that are on. The last comb stage loads the
+sign of its top working bit into every slice that is off, once per ``R``
+cycles, so that the shift, the round bit, the range flags and the flag of
+the value one below the range read the full 84-bit value from local
+registers, as in release 1.2.
+
+The proof tests/unit/cic_slices_proof.py reads the RTL and shows, for every
+ratio from 8 to 4,096, that the enables give ``W' >= W(R)`` with no slice on
+that the ratio does not need, that the sliced datapath equals the full
+84-bit one in its working bits, and that the sign extension then gives the
+full datapath's comb output. Wrong variants (a slice switched on one ratio
+band late, the top bit one low, a carry not held) must each fail. The bench
+runs at ratios on both sides of every threshold (tests/README.rst).
+
+17.2 Accumulator operand isolation
+----------------------------------
+
+Each MAC lane keeps five 48-bit accumulators on gated clocks, each with its
+own adder (section 12.5). The product changes in every cycle, so in release
+1.2 all five adders switched while one result was kept. In release 1.3 each
+accumulator's addend is the product gated by that accumulator's clock
+enable, so the four idle adders and their registers' inputs stay still. The
+accumulate stays single-cycle.
+
+17.3 Clock gates
+----------------
+
+The register groups below sat on the free-running clock in release 1.2,
+although their bits change in under 1% of the workload's cycles (release
+1.2's power report, run 15). In release 1.3 they run on gates of their own. Each gate's enable is the load condition
+that the group's hold multiplexer used before, so every register keeps its
+value in every cycle.
+
+========================================  =========  =====  =================================
+Registers                                 Bits       Gates  Enable
+========================================  =========  =====  =================================
+lane FIR1 and FIR2 results                2 x 384    8      the group's FIR1 or FIR2 capture
+CIC buffer entries                        384        4      capture valid, entry pointed to
+output pacer entries                      384        4      input valid, entry pointed to
+point queue (first output and length)     396        12     push to or replace of the slot
+========================================  =========  =====  =================================

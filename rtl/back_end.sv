@@ -45,6 +45,7 @@ module back_end #(
     output_pacer #(.G(G)) pacer (
         .clock         (clock),
         .reset_n       (reset_n),
+        .scan_enable   (scan_enable),
         .clear         (restart || !running),
         .cic_ratio     (cic_ratio),
         .input_valid   (fir2_valid),
@@ -62,6 +63,7 @@ module back_end #(
     point_control #(.G(G)) points (
         .clock          (clock),
         .reset_n        (reset_n),
+        .scan_enable    (scan_enable),
         .running        (running),
         .restart        (restart),
         .cic_ratio      (cic_ratio),

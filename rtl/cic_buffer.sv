@@ -6,6 +6,7 @@
 module cic_buffer (
     input  logic            clock,
     input  logic            reset_n,
+    input  logic            scan_enable,
     input  logic            running,
     input  logic            restart,
     input  logic            cic_valid,
@@ -44,10 +45,23 @@ module cic_buffer (
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (capture_valid) begin
-            entries[write_pointer] <= capture_data;
+    // Each entry loads once in 4R cycles, on its own gate
+    for (genvar index = 0; index < 4; index++) begin : entry_block
+        logic        entry_clock;
+        logic [95:0] value;
+
+        clock_gate gate (
+            .clock       (clock),
+            .enable      (capture_valid && write_pointer == 2'(index)),
+            .test_enable (scan_enable),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            value <= capture_data;
         end
+
+        assign entries[index] = value;
     end
 
 endmodule

@@ -65,13 +65,14 @@ module filter_engine #(
 
     // CIC outputs, captured here and buffered in the middle of the lanes
     cic_buffer buffer (
-        .clock     (clock),
-        .reset_n   (reset_n),
-        .running   (running),
-        .restart   (restart),
-        .cic_valid (cic_valid),
-        .cic_data  (cic_data),
-        .entries   (cic_entries)
+        .clock       (clock),
+        .reset_n     (reset_n),
+        .scan_enable (scan_enable),
+        .running     (running),
+        .restart     (restart),
+        .cic_valid   (cic_valid),
+        .cic_data    (cic_data),
+        .entries     (cic_entries)
     );
 
     lane_sequencer #(.LANES(LANES)) sequencer (

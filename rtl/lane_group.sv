@@ -61,6 +61,8 @@ module lane_group #(
     logic              round_fir2;
     logic [1:0]        round_select;
     logic [4:0]        accumulator_clocks;
+    logic              fir1_clock;
+    logic              fir2_clock;
     logic [3:0]        lane_fir1_clip_event;
     logic [3:0]        lane_fir2_clip_event;
 
@@ -171,6 +173,23 @@ module lane_group #(
         );
     end
 
+    // Result clock gates, one per FIR of the group
+    // The results load on one cycle in several hundred at the workload, so
+    // their registers run on their own gates.
+    clock_gate fir1_gate (
+        .clock       (clock),
+        .enable      (round_fir1),
+        .test_enable (scan_enable),
+        .gated_clock (fir1_clock)
+    );
+
+    clock_gate fir2_gate (
+        .clock       (clock),
+        .enable      (round_fir2),
+        .test_enable (scan_enable),
+        .gated_clock (fir2_clock)
+    );
+
     // Lanes: reference I, reference Q, test I, test Q
     for (genvar channel = 0; channel < 4; channel++) begin : lane_block
         logic [3:0][23:0] cic_samples;
@@ -184,6 +203,8 @@ module lane_group #(
             .reset_n            (reset_n),
             .accumulator_clocks (accumulator_clocks),
             .accumulate_enable  (accumulate_enable),
+            .fir1_clock         (fir1_clock),
+            .fir2_clock         (fir2_clock),
             .select_history     (control_fir2),
             .slot               (control_slot),
             .history_sample     (history_samples[24*channel +: 24]),

@@ -8,6 +8,8 @@ module mac_lane (
     input  logic                reset_n,
     input  logic [4:0]          accumulator_clocks,
     input  logic [4:0]          accumulate_enable,
+    input  logic                fir1_clock,
+    input  logic                fir2_clock,
     input  logic                select_history,
     input  logic [1:0]          slot,
     input  logic [23:0]         history_sample,
@@ -85,13 +87,13 @@ module mac_lane (
         .saturated (saturated)
     );
 
-    always_ff @(posedge clock) begin
-        if (fir1_capture) begin
-            fir1_result <= rounded;
-        end
-        if (fir2_capture) begin
-            fir2_result <= rounded;
-        end
+    // Results on the group's capture clocks
+    always_ff @(posedge fir1_clock) begin
+        fir1_result <= rounded;
+    end
+
+    always_ff @(posedge fir2_clock) begin
+        fir2_result <= rounded;
     end
 
     // Clip events, one cycle per captured output

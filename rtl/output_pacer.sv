@@ -8,6 +8,7 @@ module output_pacer #(
 ) (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        scan_enable,
     input  logic        clear,
     input  logic [12:0] cic_ratio,
     input  logic        input_valid,
@@ -30,11 +31,23 @@ module output_pacer #(
     assign release_valid = (count != 0) && !spacing_active;
     assign release_data = entries[read_index];
 
-    // Buffer entries
-    always_ff @(posedge clock) begin
-        if (input_valid) begin
-            entries[write_index] <= input_data;
+    // Buffer entries, each on its own gate
+    for (genvar index = 0; index < G; index++) begin : entry_block
+        logic        entry_clock;
+        logic [95:0] value;
+
+        clock_gate gate (
+            .clock       (clock),
+            .enable      (input_valid && write_index == INDEX_BITS'(index)),
+            .test_enable (scan_enable),
+            .gated_clock (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            value <= input_data;
         end
+
+        assign entries[index] = value;
     end
 
     // Pointers and occupancy

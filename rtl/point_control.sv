@@ -8,6 +8,7 @@ module point_control #(
 ) (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        scan_enable,
     input  logic        running,
     input  logic        restart,
     input  logic [12:0] cic_ratio,
@@ -254,15 +255,26 @@ module point_control #(
     assign push = stage3_valid && !replace && queued != (SLOT_BITS + 1)'(DEPTH);
     assign newest = (tail == 0) ? SLOT_BITS'(DEPTH - 1) : tail - 1'b1;
 
-    always_ff @(posedge clock) begin
-        if (push) begin
-            queue_first[tail] <= new_first;
-            queue_length[tail] <= stage3_length;
+    // Each queue slot loads once a point, on its own gate
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : slot_block
+        logic        slot_clock;
+        logic [16:0] first;
+        logic [15:0] length;
+
+        clock_gate gate (
+            .clock       (clock),
+            .enable      ((push && tail == SLOT_BITS'(slot)) || (replace && newest == SLOT_BITS'(slot))),
+            .test_enable (scan_enable),
+            .gated_clock (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            first <= new_first;
+            length <= stage3_length;
         end
-        if (replace) begin
-            queue_first[newest] <= new_first;
-            queue_length[newest] <= stage3_length;
-        end
+
+        assign queue_first[slot] = first;
+        assign queue_length[slot] = length;
     end
 
     // ========================================================================
