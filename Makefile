@@ -13,8 +13,8 @@ include flow/Makefile.releases
 PYTHON         ?= python3
 SIGNOFF_DIR     = build/signoff
 
-SIGNOFF_CONFIG  = signoff/kinross_1_2.toml
-SIGNOFF_NAME    = kinross-1.2
+SIGNOFF_CONFIG  = signoff/kinross_1_3.toml
+SIGNOFF_NAME    = kinross-1.3
 
 .PHONY: check-route equivalence-routed scan
 .PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra clean
@@ -79,7 +79,7 @@ bench-signoff:
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
-# Release 1.2 is built from the committed sources and signed off, then
+# Release 1.3 is built from the committed sources and signed off, then
 # every own check runs. The target fails at the end if the sign-off command
 # or any check failed.
 OWN_CHECKS = check-floorplan check_clocks report-resets scan views check-views check-views-fails \
@@ -94,15 +94,15 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
 
-# The kit's extra DRC rule sets, run once on release 1.2's GDS from a copy
+# The kit's extra DRC rule sets, run once on the release's GDS from a copy
 # of its configuration with them switched on and the time-outs raised
 DRC_EXTRA_PATIENCE ?= 8
 
 drc-extra: $(SIGNOFF_DIR)
 	{ echo "patience = $(DRC_EXTRA_PATIENCE)"; sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG); } \
-	    > $(SIGNOFF_DIR)/kinross_1_2_extra.toml
-	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/kinross_1_2_extra.toml
-	signoff run $(SIGNOFF_DIR)/kinross_1_2_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
+	    > $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
+	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
+	signoff run $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
 
 $(SIGNOFF_DIR):
 	mkdir -p $@

@@ -24,10 +24,10 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release
 # ============================================================================
 
-# The main sources build release 1.2. Releases 1.0 and 1.1 are rebuilt from
-# their own commits (flow/Makefile.releases).
-export RELEASE            = 1.2
-export BUILD_DIR          = build/$(DESIGN)_1_2
+# The main sources build release 1.3. Releases 1.0, 1.1 and 1.2 are rebuilt
+# from their own commits (flow/Makefile.releases).
+export RELEASE            = 1.3
+export BUILD_DIR          = build/$(DESIGN)_1_3
 export RTL_FILES          = $(SOURCE_RTL_FILES)
 
 # ============================================================================
@@ -59,7 +59,7 @@ export SIGNAL_LAYERS      = Metal2-Metal5
 export MACRO_HALO         = 5.0
 export MACRO_CHANNEL      = 40.0
 
-# Release 1.0's die, rows, SRAM places and pins, which release 1.2 keeps
+# Release 1.0's die, rows, SRAM places and pins, which releases 1.2 and 1.3 keep
 export START_DEF          = signoff/kinross_1_0_start.def
 export START_PINS         = $(BUILD_DIR)/2_0_start_pins.def
 

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# kinross_1_2.toml
-# Sign-off configuration of release 1.2
+# kinross_1_3.toml
+# Sign-off configuration of release 1.3
 # ----------------------------------------------------------------------------
 
 include = "signoff/kinross.limits.toml"
-name    = "kinross-1.2"
+name    = "kinross-1.3"
 design  = "design.json"
 
 # ============================================================================
@@ -12,21 +12,49 @@ design  = "design.json"
 # ============================================================================
 
 [files]
-synth = "build/kinross_1_2/1_synth.v"
-def   = "build/kinross_1_2/6_final.def"
-gds   = "build/kinross_1_2/6_final.gds"
+synth = "build/kinross_1_3/1_synth.v"
+def   = "build/kinross_1_3/6_final.def"
+gds   = "build/kinross_1_3/6_final.gds"
 
 # ============================================================================
 # Frozen chip view
 # ============================================================================
 
-# Release 1.2 is laid out anew in release 1.0's outline, with its pins and
-# pin order, so that the chip's floorplan and column stay as they are. The
+# Release 1.3, like release 1.2, keeps release 1.0's outline, pins and pin
+# order, so that the chip's floorplan and column stay as they are. The
 # start holds release 1.0's die, core rows, tracks, SRAM macros and pins.
 [frozen]
 start  = "signoff/kinross_1_0_start.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 replaces release 1.0 in the chip's floorplan, which keeps its outline and pins"
+reason = "release 1.3 replaces release 1.2 in the chip's floorplan, which keeps release 1.0's outline and pins"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Power on the workload at the typical corner, 13% below release 1.2's
+# 143.9 mW
+[[goal]]
+figure = "power_mw"
+max    = 125
+
+# ============================================================================
+# Bench runs at the CIC slice thresholds
+# ============================================================================
+
+# The bench holds twelve runs, the most that sign-off takes, so the runs on
+# both sides of every slice threshold come in as a second bench of the same
+# top for the mutant and coverage checks. make slices runs them as well.
+[[extra_bench]]
+top      = "kinross_tb"
+files    = ["tb/kinross_bench_pkg.sv", "tb/register_master.sv", "tb/chain_checker.sv",
+            "tb/pin_checker.sv", "tb/kinross_tb.sv"]
+plusargs = ["+test=ratio4096 +cases=tests/cases/ratio_slices/r8",
+            "+test=ratio4096 +cases=tests/cases/ratio_slices/r9",
+            "+test=ratio4096 +cases=tests/cases/ratio_slices/r64",
+            "+test=ratio4096 +cases=tests/cases/ratio_slices/r65",
+            "+test=ratio4096 +cases=tests/cases/ratio_slices/r512",
+            "+test=ratio4096 +cases=tests/cases/ratio_slices/r513"]
 
 # ============================================================================
 # Macros
