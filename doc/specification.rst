@@ -728,9 +728,10 @@ Stage       Script              Work
                                 repair with margins and wires of at most
                                 800 um, antenna repair
 5_2_drt     route.tcl           detailed route, which must end with no violation
-5_3_eco     clock_eco.tcl       clock balance and hold repair on the routed
-                                block at sign-off's corner RC, changed nets
-                                routed again
+5_3_eco     clock_eco.tcl       clock balance, leaf sizes for power, setup
+                                repair, power recovery and hold repair on the
+                                routed block at sign-off's corner RC, changed
+                                nets routed again
 6_final     finish.tcl          fill cells, supply connections, netlist; GDS
                                 merged from the DEF (merge_gds.py)
 ==========  ==================  =================================================
@@ -1377,3 +1378,18 @@ CIC buffer entries                        384        4      capture valid, entry
 output pacer entries                      384        4      input valid, entry pointed to
 point queue (first output and length)     396        12     push to or replace of the slot
 ========================================  =========  =====  =================================
+
+17.4 Clock leaves and power recovery
+------------------------------------
+
+The clock balance stage (section 13) sizes the register leaves into the
+band of 2.50 to 2.62 ns at the slow corner. It then takes each register
+leaf, from the earliest up, to the smallest size that keeps its registers
+and its siblings' in the band, within the leaf slew limit of 0.20 ns. The
+trunk, spine and quarter buffers keep their sizes, because release 1.2's
+latest sink already arrives at 2.640 ns and a slower trunk would move every
+sink below it. After the setup repair on the extracted wires, the cells of
+paths with more than 0.70 ns of setup slack are sized down for power, and
+hold is repaired last. The settings are ``ECO_CLOCK_POWER``,
+``ECO_POWER_RECOVER`` and ``ECO_POWER_MARGIN``.
+

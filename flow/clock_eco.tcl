@@ -161,6 +161,44 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
     }
 }
 
+# ============================================================================
+# Leaf sizes for power
+# ============================================================================
+
+# From the earliest up, each register leaf takes the smallest size that
+# keeps its registers and its siblings' in the band, within the slew limit.
+# The trunk, spine and quarter buffers keep their sizes, since a slower one
+# would move every sink below it.
+set downsized 0
+if {$::env(ECO_CLOCK_POWER)} {
+    foreach entry [lsort -real -index 1 [lmap leaf [dict keys $leaves] {list $leaf [leaf_arrival $leaf]}]] {
+        set leaf   [lindex $entry 0]
+        set inst   [$block findInst $leaf]
+        set master [[$inst getMaster] getName]
+        set index  [lsearch -exact $sizes $master]
+        if {$index <= 0} {
+            continue
+        }
+        set parent [tree_parent $inst]
+        set scope  [dict get $below [expr {$parent eq "" ? $leaf : [$parent getName]}]]
+        set start  [excess $scope]
+        set best   $master
+        foreach size [lrange $sizes 0 [expr {$index - 1}]] {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            if {[excess $scope] <= $start + 1e-6 && [worst_slew $leaf] <= $::env(ECO_CLOCK_SLEW)} {
+                set best $size
+                break
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $master} {
+            dict set resized $leaf $best
+            incr downsized
+        }
+    }
+}
+puts "Clock balance: $downsized register leaves sized down"
+
 foreach entry [lrange [lsort -real -decreasing -index 1 [lmap leaf [dict keys $leaves] {list $leaf [leaf_arrival $leaf]}]] 0 9] {
     lassign $entry leaf arrival
     set chain {}
@@ -215,12 +253,16 @@ foreach iterm [sram_clock_pins] {
 # ============================================================================
 
 # Setup is repaired on the extracted wires, where long nets read their real
-# delay, and then hold, since the earlier branches launch earlier. The
-# changed nets are routed after both.
+# delay, then cells off the critical paths are sized down for power as far
+# as their own margin allows, and then hold is repaired, since the earlier
+# branches launch earlier. The changed nets are routed after all three.
 report_corner_slacks ${report}_slack_balanced.txt
 global_route -start_incremental
 detailed_placement
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$::env(ECO_POWER_RECOVER) > 0} {
+    repair_timing -recover_power $::env(ECO_POWER_RECOVER) -setup_margin $::env(ECO_POWER_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

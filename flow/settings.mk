@@ -197,6 +197,13 @@ export ECO_CLOCK_SIZES    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export ECO_CLOCK_ROUNDS   = 3
 export ECO_CLOCK_SLEW     = 0.20
 
+# Register leaves sized down for power within the band (1 on), and the
+# share of paths with slack (percent) whose cells are sized down after the
+# setup repair, down to ECO_POWER_MARGIN (ns, on the extracted wires)
+export ECO_CLOCK_POWER    = 1
+export ECO_POWER_RECOVER  = 100
+export ECO_POWER_MARGIN   = 0.70
+
 # SRAM lead over the balanced registers (ns, slow corner, extracted), and
 # the hold and setup margins of the repair that follows the balance
 export ECO_SRAM_EARLY     = 0.25
