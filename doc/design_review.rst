@@ -343,3 +343,50 @@ the release run of release 1.2.
      - CI runs release 1.2's flow and proves its routed netlist, spares
        included, equal to the RTL.
      - CI's log in a clean clone (run 14)
+   * - 25
+     - The power goal was planned as a bar of 120 mW while its estimate
+       counted a saving from SRAM enables that release 1.2 already drives by
+       access (an idle bank draws 0.004 mW a macro), so a layout that saves
+       14% would fail sign-off on a figure that the estimate did not support.
+     - serious
+     - The SRAM measure is dropped, each measure gets its own estimate from
+       the measured power table, the bar is power_mw at most 125 mW (13%
+       below 143.9 mW) and 120 mW is an aim judged in the run record.
+     - the power table by unit and cell class before and after (run 15 for
+       release 1.2), each measure's saving against its estimate, and the
+       goal in release 1.3's configuration
+   * - 26
+     - Decoding the top working bit from CIC_RATIO, about 3 mm away in the
+       register file, and sign-extending ahead of the shifter would put a
+       decode and a 45-bit select in series with the CIC flag path, release
+       1.1's worst path class.
+     - serious
+     - The slice enables are registered inside each decimator while it is
+       disarmed, and the sign extension is applied where the last comb stage
+       loads, once per R cycles, so the scale and flag registers read local
+       registers (specification, section 17.1).
+     - the worst paths into the CIC scale registers at the slow corner at
+       placement and in the release run, against release 1.2's
+   * - 27
+     - Release 1.2's latest sink arrives at 2.640 ns against the 2.7 ns
+       window, so a smaller trunk, spine or quarter buffer moves every sink
+       out of the window, and a new gate adds its own delay under the root.
+     - moderate
+     - The trunk, spine and quarter buffers keep their sizes. Only register
+       leaves are sized down, within the band and the leaf slew limit, and
+       the clock gates are moved to their registers before the tree is
+       built (specification, section 17.4).
+     - the clock check at every corner and mode, and the clock tree's power
+       before and after
+   * - 28
+     - The locked bench runs only R = 8 and R = 4,096, where every upper
+       slice is off or every one is on, so a wrong slice threshold wraps the
+       outputs at the ratios between and no bench run fails.
+     - serious
+     - The decode is proved for every R from 8 to 4,096 against the full
+       84-bit datapath, with wrong variants that must fail, and six runs on
+       both sides of every threshold come from case files of their own
+       (tests/README.rst, section 7). The mutant and coverage checks run on
+       the new RTL before layout work, and a survivor gets a better test.
+     - ``make unit-test`` (tests/unit/cic_slices_run.sh), ``make slices``
+       with its failing form, and the mutant report of release 1.3
