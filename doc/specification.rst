@@ -701,9 +701,9 @@ inputs (section 5).
 13 Layout flow
 ==============
 
-Release 1.2 is built by ``make final`` from the committed files, one stage
+Release 1.3 is built by ``make final`` from the committed files, one stage
 after the other, and every stage saves its checkpoint as a database and a
-DEF under build/kinross_1_2/. A later change restarts at the first stage
+DEF under build/kinross_1_3/. A later change restarts at the first stage
 whose inputs it touches. The stages and their scripts (under flow/) are
 listed below.
 
@@ -1073,6 +1073,11 @@ unit benches                ``make unit-test``              front end, control, 
                                                             against their own checks, with assertions on
 CIC flag proof              ``make unit-test``              the new ``scaled_one_below`` equals the old
                                                             for every shift code (section 16.1)
+CIC slice proof             ``make unit-test``              the slice decode for every ratio, and the
+                                                            sliced datapath against the full one
+                                                            (section 17.1)
+slice threshold runs        ``make slices``                 the bench on both sides of every slice
+                                                            threshold, and a late slice caught
 column                      ``make column``                 four stacked instances give the model's
                                                             results
 four-state run              ``make four-state``             no control output unknown after reset
@@ -1274,12 +1279,12 @@ load_before_start       point_averager  while the sums' clock is enabled,
 16.2 Sign-off and checks
 ------------------------
 
-The sign-off configuration of release 1.2 (signoff/kinross_1_2.toml)
-includes the locked limits unchanged. Its frozen table keeps ports, pins,
-pin order and outline against a committed start DEF that holds release
-1.0's die, core rows, tracks and pins (signoff/kinross_1_0_start.def). It is
-written by flow/start_def.py from release 1.0's rebuild (``make
-start-def``). The view comparison reads release 1.0's pin views, committed
+The sign-off configuration of release 1.2 (signoff/kinross_1_2.toml, in
+commit 3364886) includes the locked limits unchanged. Its frozen table keeps
+ports, pins, pin order and outline against a committed start DEF that holds
+release 1.0's die, core rows, tracks and pins
+(signoff/kinross_1_0_start.def). It is written by flow/start_def.py from
+release 1.0's rebuild (``make start-def``). The view comparison reads release 1.0's pin views, committed
 under tests/cases/views_base and written by flow/views_base.py (``make
 views-base``). ``make release-base-check`` rebuilds release 1.0 with its
 views and compares both committed bases with it. The clock check of release
