@@ -17,7 +17,7 @@ SIGNOFF_CONFIG  = signoff/kinross_1_3.toml
 SIGNOFF_NAME    = kinross-1.3
 
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra clean
+.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra power-variants clean
 
 # ============================================================================
 # Tests
@@ -103,6 +103,21 @@ drc-extra: $(SIGNOFF_DIR)
 	    > $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
 	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
 	signoff run $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
+
+# Power at the slow corner and on the ratio4096 run, beside the typical
+# corner on the workload that the sign-off run gives, each from a copy of
+# the configuration with its own [power] table and in a folder of its own
+CONFIG_BASE = $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+power-variants: $(SIGNOFF_DIR)
+	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\ncorner = "slow_1p08V_125C"\n'; } \
+	    > $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_slow.toml
+	signoff run $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_slow.toml --only power -j $(THREADS) \
+	    --out $(SIGNOFF_DIR)/power_slow
+	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\nworkload = "test=ratio4096"\n'; } \
+	    > $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_ratio4096.toml
+	signoff run $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_ratio4096.toml --only power -j $(THREADS) \
+	    --out $(SIGNOFF_DIR)/power_ratio4096
 
 $(SIGNOFF_DIR):
 	mkdir -p $@
