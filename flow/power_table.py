@@ -43,13 +43,22 @@ TOLERANCE = 0.001
 CIC_BLOCK = ("front end", "CIC decimators (four)")
 LANE_BLOCK = "MAC lanes"
 
-# Register name, part of its block, whether the part is split by bit
+# Register name, part of its block, and whether the part is split by bit
+# (True), or holds only working bits ("base") or only bits above them
+# ("slice"). Release 1.2 names the CIC registers by bit, release 1.3 by
+# base and slice.
 CIC = r"front\.decimator\[\d+\]\.cic\."
 LANE = r"filter\.group_block\[\d+\]\.lanes\.lane_block\[\d+\]\.lane\."
 PARTS = [
     (CIC + r"integrator\[\d+\]\[\d+\]$", "integrator adders", True),
     (CIC + r"comb_stage\[\d+\]\.comb_output\[\d+\]$", "comb subtractors", True),
     (CIC + r"comb_stage\[\d+\]\.comb_delay\[\d+\]$", "comb delay loads", True),
+    (CIC + r"integrator_base\[\d+\]\[\d+\]$", "integrator adders", "base"),
+    (CIC + r"integrator_slice_block\[\d+\]\.stage_block\[\d+\]\.value\[\d+\]$", "integrator adders", "slice"),
+    (CIC + r"comb_stage\[\d+\]\.output_base\[\d+\]$", "comb subtractors", "base"),
+    (CIC + r"comb_stage\[\d+\]\.(inner|last)\.output_block\[\d+\]\.value\[\d+\]$", "comb subtractors", "slice"),
+    (CIC + r"comb_stage\[\d+\]\.delay_base\[\d+\]$", "comb delay loads", "base"),
+    (CIC + r"comb_stage\[\d+\]\.slice_block\[\d+\]\.delay\[\d+\]$", "comb delay loads", "slice"),
     (CIC + r"(scaled|scaled_up|scaled_above|scaled_below|scaled_one_below)(\[\d+\])?$", "shift and range", False),
     (CIC + r"(result\[\d+\]|clip_event)$", "round and saturate", False),
     (CIC, "stage flags", False),
@@ -472,9 +481,11 @@ def cell_classes(cells, power, clocks, network, estimates):
 def part_of(name):
     for pattern, part, split in PARTS:
         if pattern.match(name):
-            if split:
+            if split is True:
                 bit = int(re.findall(r"\[(\d+)\]", name)[-1])
                 return part, bit >= WORKING_BITS
+            if split:
+                return part, split == "slice"
             return part, None
     return None, None
 
