@@ -403,7 +403,9 @@ config_clk    40 ns  40 ns  register port interface and its handshake
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
 with scan_en on the test enable. They gate the combs, each lane's
 accumulators, the averager, the ratio unit, the generator and the register
-file. Every synchronizer is behind the ``synchronizer`` wrapper.
+file. Release 1.3 adds gates for the CIC slices, the lane results, the CIC
+buffer and pacer entries and the point queue slots (section 17). Every
+synchronizer is behind the ``synchronizer`` wrapper.
 
 6.2 Resets
 ----------
@@ -1334,8 +1336,9 @@ base   0..38    every ratio      39                  R = 8
 3      69..83   R >= 513         84                  513 to 4,096
 =====  =======  ===============  ==================  =================
 
-The three enables are decoded from ``CIC_RATIO`` and registered inside each
-decimator while it is disarmed, since the ratio is fixed while armed. No
+The three enables (``slice_on[0]`` to ``slice_on[2]`` for slices 1 to 3)
+are decoded from ``CIC_RATIO`` and registered inside each decimator while it
+is disarmed, since the ratio is fixed while armed. No
 path from the register file therefore reaches the datapath. A slice that is
 off has its clock stopped, and its carry into the integrators, its borrow
 into the combs and the sample's sign are held at zero, so its adders stay
@@ -1348,13 +1351,14 @@ cycles, so that the shift, the round bit, the range flags and the flag of
 the value one below the range read the full 84-bit value from local
 registers, as in release 1.2.
 
-The proof tests/unit/cic_slices_proof.py reads the RTL and shows, for every
+The slice proof of ``make unit-test`` reads the RTL and shows, for every
 ratio from 8 to 4,096, that the enables give ``W' >= W(R)`` with no slice on
-that the ratio does not need, that the sliced datapath equals the full
-84-bit one in its working bits, and that the sign extension then gives the
-full datapath's comb output. Wrong variants (a slice switched on one ratio
-band late, the top bit one low, a carry not held) must each fail. The bench
-runs at ratios on both sides of every threshold (tests/README.rst).
+that the ratio does not need, that the sliced datapath equals release 1.2's
+full 84-bit one in its working bits, and that the sign extension then gives
+the full datapath's comb output. Wrong variants (a slice switched on early
+or late, the top bit one low, a carry not held) must each fail. The bench
+runs at ratios on both sides of every threshold, as the test descriptions
+give in their section 7.
 
 17.2 Accumulator operand isolation
 ----------------------------------
@@ -1363,8 +1367,8 @@ Each MAC lane keeps five 48-bit accumulators on gated clocks, each with its
 own adder (section 12.5). The product changes in every cycle, so in release
 1.2 all five adders switched while one result was kept. In release 1.3 each
 accumulator's addend is the product gated by that accumulator's clock
-enable, so the four idle adders and their registers' inputs stay still. The
-accumulate stays single-cycle.
+enable, so the four idle adders stay still, and their registers' inputs
+move only with the load select. The accumulate stays single-cycle.
 
 17.3 Clock gates
 ----------------
