@@ -164,6 +164,13 @@ fails where one differs by more than 3% and by more than 1 ps.
 Budgets of the ports count from the mean clock arrival at the port
 registers, as the interface specification gives them.
 
+The GDS carries no metal fill. Fill and the kit's density rules are
+therefore left to the chip, which fills the die as a whole. The block's own
+DRC runs the kit's main rules at every release. The kit's extra rule sets
+ran on release 1.1's GDS in part, five of the six parts of their earlier
+split with no error (run 10), and their run on release 1.2's GDS is
+recorded in run 15.
+
 5.1 Pin order
 -------------
 

@@ -158,3 +158,13 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,898,695
+   * - 15
+     - 3364886; a598e34 to 2fb252a
+     - release 1.2 measured; release 1.3's clock balance on release 1.2's
+       routed database
+     - +0.650
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 2,882,335
