@@ -12,27 +12,52 @@ Run 15: release 1.2 measured, release 1.3's RTL and leaves
 
 Release 1.3 saves power with release 1.2's function, clock, outline and
 pins. This run measured release 1.2 before any change, ran the kit's extra
-DRC rule sets on release 1.2's GDS, and checked release 1.3's RTL and its
-flow measures short of a layout of its own. Nothing here is a layout of
+DRC rule sets on release 1.2's GDS (no marker), and checked release 1.3's
+RTL and its flow measures short of a layout of its own. Nothing here is a layout of
 release 1.3, and no sign-off run of release 1.3 has been made.
 
 2 Extra DRC rule sets on release 1.2's GDS
 ==========================================
 
-``make drc-extra`` started at 19:12 UTC on release 1.2's release GDS (the
-GDS of run 14's release build, in its clean clone),
-with the kit's extra rule sets switched on, the time-outs raised eight
-times and one job (``THREADS=1``), beside no sign-off run. A sampler read
-the memory of its processes every 20 s. The database check ended within
-six minutes, and the sign-off command then started the kit's maximal deck
-flat on one thread. Its folder also holds the command lines of the well
-check and the tiled script of the main rules, which had not started.
+``make drc-extra`` ran on release 1.2's release GDS (the GDS of run 14's
+release build, in its clean clone) with the kit's extra rule sets switched
+on, the time-outs raised eight times and one job (``THREADS=1``), from
+19:12 to 01:11 UTC, beside no sign-off run. A sampler read the memory of
+its processes every 20 s, and the make call ran under ``/usr/bin/time``.
+Sign-off's DRC check passed with no marker in 21,526 s:
 
-At the time of this record the maximal deck had run for 4 h 53 min and had
-not ended. Its process peaked at 16.6 GB so far (20.9 GB with the sign-off
-command itself), and it held 11.8 GB through a single flat check of the
-deck for over two hours. The deck writes no log of its rules, so how far it has
-got is not known. The result is added to this record when the run ends.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 21526 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+   gds/wires   0 shapes of the database are missing from the GDS
+   gds/cells   0 cells differ between the GDS and the database
+   deck        ran 862 KLayout rules
+   Number of DRC errors for maximum rule set: 0
+
+The check ran in the parts below, one after the other. Memory is the peak
+of the largest process as sampled, and in brackets that of all the run's
+processes together. ``/usr/bin/time`` read a largest resident size of
+17.9 GB.
+
+=====================================  =====  =======  ========  ==============
+Part                                   Rules  Markers  Time (s)  Memory (GB)
+=====================================  =====  =======  ========  ==============
+GDS against the database               2      0        about     6.4 (6.4)
+                                                       370
+maximal deck (main and extra rules),   272    0        18,584    16.2 (20.4)
+flat, one thread
+main rules, well tables                9      0        575       4.2 (6.8)
+main rules, front-end tables           41     0        971       7.7 (11.9)
+main rules, back-end tables            540    0        975       5.2 (9.5)
+=====================================  =====  =======  ========  ==============
+
+The maximal deck held 11.8 GB through one flat check for over two hours.
+The whole make call took 5 h 59 min. No marker was found, so nothing is
+carried into release 1.3's layout from it. The density rules were not run,
+since the block carries no fill.
 
 3 Power of release 1.2 by unit and cell class
 =============================================
