@@ -177,9 +177,34 @@ synthesis                          164,262 cells and 3,085,021 um2 (release 1.2:
                                    the slice enables); 152 clock gates (+100)
 =================================  ===================================================
 
-The mutant and coverage checks of sign-off have not run on release 1.3's
-RTL, because the extra DRC run held the machine's sign-off slot through
-this run. Layout work on release 1.3 waits for them.
+Once the extra DRC run had ended, sign-off's bench, mutant and coverage
+checks ran on release 1.3's RTL (``make bench-signoff`` on commit 3ba74ed,
+the six runs at the slice thresholds included as a second bench), in 9.5
+minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 158 s
+   PASS  coverage     3 of 3 items passed, 160 s
+         note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+         note: branches: 99.4% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 569 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: survivor 21 (all): rtl/register_port.sv:65: port.start stuck at 1 ...
+         note: survivor 23 (all): rtl/sram_512x64.sv:21: '~write' stuck at 1 ...
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 94 (control): rtl/lane_group.sv:126: bit 0 of a constant inverted ...
+
+The three survivors are the register port's held fields, the history SRAM's
+write-through and group 1's ``sum_valid`` under clear, which the
+specification's section 15.2 treats and release 1.2 also left. The draw
+reached the new logic five times: an integrator slice gate's enable
+inverted (caught by ``test=ratio4096``), a pacer entry gate's and a point
+queue slot gate's enables (caught by ``test=strobes`` and ``test=chain``),
+and the restart term of a slice gate stuck at 0, which changes no output
+and was set aside by rule. The mutation score rose from 90.0% to 93.3%,
+with release 1.2's 95.0% in control logic, and coverage stayed at 100% of
+lines and 99.4% of branches.
 
 6 Leaf sizes and power recovery on release 1.2's routed database
 ================================================================
@@ -241,7 +266,7 @@ of function, and the items below, which the first layout must answer.
 8 Not run
 =========
 
-No layout of release 1.3 was made, and no sign-off run of it: the mutant
-and coverage checks come first. The power run of release 1.2 that the
+No layout of release 1.3 had been judged when this record was written,
+and no sign-off run of it beyond the bench, mutant and coverage checks. The power run of release 1.2 that the
 table rests on is run 14's own; a power run of its own (``--only power``
 with its own folder) is still to be made, and must give the same report.
