@@ -108,7 +108,7 @@ export LAYOUT_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
 export RESET_COUNT        = 2
 export RESET_FANOUT       = 8
 export RESET_MAX_REACH    = 1200
-export RESET_MAX_DEPTH    = 5
+export RESET_MAX_DEPTH    = 6
 export RESET_MAX_SLEW     = 0.50
 export RESET_BUFFERS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
