@@ -168,3 +168,13 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,882,335
+   * - 16
+     - e66806c
+     - release 1.3, first layout, sign-off's power, slack, electrical and
+       clock checks
+     - +0.433 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 2,895,293
