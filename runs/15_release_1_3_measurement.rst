@@ -155,9 +155,8 @@ stops with their registers, which the estimate leaves out.
 ===================
 
 Three RTL changes carry the measures: the CIC slices (commit a598e34), the
-accumulator operand isolation (a4b4baa) and the clock gates (feb2197), on
-the branch release-1.3 with the flow changes and release 1.3's sign-off
-configuration, and described in that branch's specification, section 17. Each was checked as below on
+accumulator operand isolation (a4b4baa) and the clock gates (feb2197),
+described in the specification's section 17. Each was checked as below on
 the RTL, before any layout.
 
 =================================  ===================================================

@@ -11,8 +11,8 @@ Run 16: release 1.3, the first layout
 =====
 
 Once sign-off's mutant and coverage checks had passed on release 1.3's RTL
-(run 15), ``make final`` built release 1.3 on the branch release-1.3 from
-synthesis to GDS on eight threads. The first attempt stopped in placement,
+(run 15), ``make final`` built release 1.3 from synthesis to GDS on eight
+threads. The first attempt stopped in placement,
 because the sample reset's tree needed six levels for its 1,709 pins within
 the 1,200 um reach (the twelve slice enables added twelve pins), against a
 bound of five. With the bound at six (commit e66806c) the flow ran through
@@ -76,9 +76,25 @@ also sizes register leaves and recovers power; the cause has not been
 traced yet. The flow's own extracted view of the stage read +0.570 ns of
 setup and +0.080 ns of hold.
 
-4 Not run
+4 Test targets
+==============
+
+The layout targets of ``make test`` then ran on this build, each once, in
+the working checkout.
+
+.. code-block:: text
+
+   check-floorplan     PASS spare_flops: 60 spare flops, 0 on a chain, 0 on a clock
+                       PASS scan_balance: chains 0 to 14 hold 1302 to 1303 flops, chain 15 holds 84
+   check-route         PASS router violations and slack, slow and fast corners
+   equivalence-routed  eqcheck: equivalent (exit 0) in 181 s, build/kinross_1_3/6_final.v
+   scan                SCAN PASS: 16 chains, each shifted 256 cycles beyond its length
+                       SCAN: the damaged chain 7 was caught by the trace and the simulation, as it must be
+   early               PASS lock, exceptions, constrained, sdc
+
+5 Not run
 =========
 
-The own checks (floorplan and scan, clock check, reset report, scan shift,
-views), the routed equivalence proof and the other sign-off checks have not
-run on this layout, and the SRAM clock pin slew stays open.
+The clock check, the reset report, the views and their checks, the whole
+sign-off run and the power variants have not run on this layout, and the
+SRAM clock pin slew stays open.
