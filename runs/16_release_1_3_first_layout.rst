@@ -73,7 +73,10 @@ that run 15 named as risks do not lead. One SRAM clock pin's slew is over
 its limit. Both point at the SRAM clock chains of the coefficient banks
 after the clock balance stage, which sizes the chains' last buffers and now
 also sizes register leaves and recovers power; the cause has not been
-traced yet. The flow's own extracted view of the stage read +0.570 ns of
+traced yet. The stage's log shows two chains short of their aim of 2.325 ns
+(registers at 2.575 ns): the high halves of both coefficient banks reach
+their pins at 2.392 and 2.407 ns, where release 1.2's stage put every SRAM
+pin within 0.04 ns of its aim. The flow's own extracted view of the stage read +0.570 ns of
 setup and +0.080 ns of hold.
 
 4 Test targets
