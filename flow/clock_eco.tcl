@@ -218,8 +218,14 @@ puts [format "Clock balance: %d buffers resized, leaves at %.3f to %.3f ns" [dic
 # ============================================================================
 
 # The SRAM chains are aimed again at the balanced registers, by the size
-# of their last buffer, and of their first where that is not enough, so
-# that the extracted wires stay valid.
+# of their last buffer, and of their first where that is not enough. The
+# routed chains come up to 0.04 ns later against the registers than global
+# route estimated (runs 14 and 16), so a pin can also be left early by more
+# than ECO_SRAM_STEP, where only a step buffer at the pin brings it to its
+# aim, with the launch sized again for it; the step goes in inside the
+# incremental route below, which wires it.
+# Its own short net has no extracted values, so its pin reads a few
+# picoseconds early until the final extraction.
 proc refresh_parasitics {} {}
 
 set total 0.0
@@ -231,6 +237,8 @@ dict for {leaf pins} $leaves {
 set flop_mean   [expr {$total / $count}]
 set sram_target [expr {$flop_mean - $::env(ECO_SRAM_EARLY)}]
 puts [format "SRAM clock: registers at %.3f ns, SRAM pins aimed at %.3f ns" $flop_mean $sram_target]
+report_corner_slacks ${report}_slack_balanced.txt
+global_route -start_incremental
 foreach iterm [sram_clock_pins] {
     set chain [sram_chain $iterm]
     foreach inst $chain {
@@ -240,12 +248,24 @@ foreach iterm [sram_clock_pins] {
     if {abs([sram_arrival $iterm] - $sram_target) > 0.02 && [llength $chain] > 1} {
         size_ends $iterm [lindex $chain 0] [lindex $chain end]
     }
-    foreach inst $chain {
+    set early [expr {$sram_target - [sram_arrival $iterm]}]
+    if {$early > $::env(ECO_SRAM_STEP)} {
+        set head [[lindex $chain 0] getMaster]
+        set step [add_step $iterm]
+        size_ends $iterm [lindex $chain 0] $step
+        if {abs([sram_arrival $iterm] - $sram_target) >= $early} {
+            remove_buffers [get_cells [$step getName]]
+            [lindex $chain 0] swapMaster $head
+            size_tail $iterm [lindex $chain end]
+        }
+    }
+    foreach inst [sram_chain $iterm] {
         $inst setDoNotTouch 1
     }
     set arrival [sram_arrival $iterm]
-    puts [format "SRAM clock: %-36s %.3f ns, %.3f ns ahead of the registers" \
-        [[$iterm getInst] getName] $arrival [expr {$flop_mean - $arrival}]]
+    puts [format "SRAM clock: %-36s %.3f ns, %.3f ns ahead of the registers, %d buffers, slew %.3f ns" \
+        [[$iterm getInst] getName] $arrival [expr {$flop_mean - $arrival}] [llength [sram_chain $iterm]] \
+        [chain_slew $iterm]]
 }
 
 # ============================================================================
@@ -256,8 +276,6 @@ foreach iterm [sram_clock_pins] {
 # delay, then cells off the critical paths are sized down for power as far
 # as their own margin allows, and then hold is repaired, since the earlier
 # branches launch earlier. The changed nets are routed after all three.
-report_corner_slacks ${report}_slack_balanced.txt
-global_route -start_incremental
 detailed_placement
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 if {$::env(ECO_POWER_RECOVER) > 0} {

@@ -112,6 +112,9 @@ export RESET_MAX_DEPTH    = 6
 export RESET_MAX_SLEW     = 0.50
 export RESET_BUFFERS      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
+# Cell between a reset port's buffer and the synchronizer that it clears
+export RESET_PORT_DELAY_CELL = sg13g2_dlygate4sd1_1
+
 # Stage whose routed trees are checked, and the least recovery and removal
 # slack (ns) that the check passes
 export RESET_STAGE       ?= 6_final
@@ -129,18 +132,22 @@ export CTS_MAX_SKEW       = 0.15
 
 # SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns) on the
 # estimates. With the corners extracted as sign-off defines them, the routed
-# block reads that lead within about 0.02 ns of the estimate, so the aim is
-# the middle of the clock check's window. Each
+# chains come 0.03 to 0.04 ns later against the registers than global route
+# estimated (runs 14 and 16), and the routed block can only delay a pin by
+# a step buffer, not hasten it, so the estimate aims 0.04 ns earlier than
+# the routed block's ECO_SRAM_EARLY. Each
 # chain is launched by CTS_SRAM_CELL beside a tree net within
 # CTS_SRAM_REACH (um) of the pin, takes step cells at the pin and ends in
-# one of CTS_SRAM_SIZES. CTS_SRAM_DELAY (ns) is the first guess of a new
-# chain's delay.
-export CTS_SRAM_EARLY     = 0.25
+# one of CTS_SRAM_SIZES, none that lets the slew along the chain pass
+# CTS_SRAM_SLEW (ns, slow corner). CTS_SRAM_DELAY (ns) is the first guess of
+# a new chain's delay.
+export CTS_SRAM_EARLY     = 0.29
 export CTS_SRAM_REACH     = 600
 export CTS_SRAM_CELL      = sg13g2_buf_8
 export CTS_SRAM_STEP_CELL = sg13g2_buf_2
 export CTS_SRAM_SIZES     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_SRAM_DELAY     = 0.15
+export CTS_SRAM_SLEW      = 0.25
 
 export CTS_SETUP_MARGIN   = 0.10
 export CTS_HOLD_MARGIN    = 0.10
@@ -204,11 +211,15 @@ export ECO_CLOCK_POWER    = 1
 export ECO_POWER_RECOVER  = 100
 export ECO_POWER_MARGIN   = 0.70
 
-# SRAM lead over the balanced registers (ns, slow corner, extracted), and
-# the hold and setup margins of the repair that follows the balance
+# SRAM lead over the balanced registers (ns, slow corner, extracted), the
+# error (ns) beyond which an early pin gets a step buffer, and the hold and
+# setup margins of the repair that follows the balance. Its setup slack on
+# these wires read within 0.01 ns of sign-off's in run 16 (0.424 against
+# 0.433), so its margin is the aim of +0.471 ns with a little over.
 export ECO_SRAM_EARLY     = 0.25
+export ECO_SRAM_STEP      = 0.04
 export ECO_HOLD_MARGIN    = 0.03
-export ECO_SETUP_MARGIN   = 0.40
+export ECO_SETUP_MARGIN   = 0.50
 
 # ============================================================================
 # Finish

@@ -125,15 +125,31 @@ proc pick_feed {iterm launch} {
     }
 }
 
+# Worst slew along a chain at the slow corner: at the SRAM pin and at the
+# input of every cell after the launch.
+proc chain_slew {iterm} {
+    set worst [get_property [get_pins [pin_name $iterm]] slew_max]
+    foreach inst [lrange [sram_chain $iterm] 1 end] {
+        set worst [expr {max($worst, [get_property [get_pins "[$inst getName]/A"] slew_max])}]
+    }
+    return $worst
+}
+
 # Sizes the buffer at the SRAM end of the chain for the last few tens of
-# picoseconds.
+# picoseconds. A size that lets the chain's slew pass CTS_SRAM_SLEW is not
+# taken, since the SRAM's clock to output grows with its clock slew and the
+# weakest sizes reach the pin's limit on a long wire; where no size keeps
+# within it, the strongest stands.
 proc size_tail {iterm tail} {
     global sram_target
-    set best_master [[$tail getMaster] getName]
+    set best_master [lindex $::env(CTS_SRAM_SIZES) end]
     set best_error  1e9
     foreach name $::env(CTS_SRAM_SIZES) {
         $tail swapMaster [[ord::get_db] findMaster $name]
         refresh_parasitics
+        if {[chain_slew $iterm] > $::env(CTS_SRAM_SLEW)} {
+            continue
+        }
         set error [expr {abs([sram_arrival $iterm] - $sram_target)}]
         if {$error < $best_error} {
             set best_error  $error
@@ -154,6 +170,9 @@ proc size_ends {iterm head tail} {
     foreach name $::env(CTS_SRAM_SIZES) {
         $head swapMaster [[ord::get_db] findMaster $name]
         size_tail $iterm $tail
+        if {[chain_slew $iterm] > $::env(CTS_SRAM_SLEW)} {
+            continue
+        }
         set error [expr {abs([sram_arrival $iterm] - $sram_target)}]
         if {$error < $best_error} {
             set best_error $error
@@ -166,24 +185,32 @@ proc size_ends {iterm head tail} {
     refresh_parasitics
 }
 
+# Puts one step buffer at the SRAM pin, just inside the core from it, and
+# returns it.
+proc add_step {iterm} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set box [$iterm getBBox]
+    set inward [expr {[[$iterm getInst] getOrient] eq "MX" ? 10 * $dbu : -10 * $dbu}]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter] + $inward) / $dbu}]]
+    set step [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_SRAM_STEP_CELL) \
+        -load_pins [get_pins [pin_name $iterm]] -location $location \
+        -buffer_name clock_sram -net_name clock_sram]]
+    refresh_parasitics
+    return $step
+}
+
 # Adds step buffers at the SRAM while the pin is early by more than a step
 # takes, or takes them out while it is late, then picks the feed and sizes
 # the tail.
 proc aim_sram {iterm} {
     global sram_target
-    set dbu [[ord::get_db_block] getDefUnits]
-    set box [$iterm getBBox]
-    set inward [expr {[[$iterm getInst] getOrient] eq "MX" ? 10 * $dbu : -10 * $dbu}]
-    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter] + $inward) / $dbu}]]
     foreach inst [sram_chain $iterm] {
         $inst setDoNotTouch 0
     }
     refresh_parasitics
 
     while {[sram_arrival $iterm] < $sram_target - 0.05} {
-        insert_buffer -buffer_cell $::env(CTS_SRAM_STEP_CELL) -load_pins [get_pins [pin_name $iterm]] \
-            -location $location -buffer_name clock_sram -net_name clock_sram
-        refresh_parasitics
+        add_step $iterm
     }
     while {[sram_arrival $iterm] > $sram_target + 0.03 && [llength [sram_chain $iterm]] > 1} {
         set cells [get_cells [[lindex [sram_chain $iterm] end] getName]]
@@ -201,10 +228,7 @@ proc aim_sram {iterm} {
     # A pin still early gets one step more, kept only where it lands nearer.
     set error [expr {$sram_target - [sram_arrival $iterm]}]
     if {$error > 0.015} {
-        set step [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_SRAM_STEP_CELL) \
-            -load_pins [get_pins [pin_name $iterm]] -location $location \
-            -buffer_name clock_sram -net_name clock_sram]]
-        refresh_parasitics
+        set step [add_step $iterm]
         pick_feed $iterm [lindex $chain 0]
         size_tail $iterm $step
         if {abs([sram_arrival $iterm] - $sram_target) >= $error} {
@@ -217,8 +241,9 @@ proc aim_sram {iterm} {
         $inst setDoNotTouch 1
     }
     set arrival [sram_arrival $iterm]
-    puts [format "SRAM clock: %-36s %.3f ns, %.3f ns to the aim, %d buffers" \
-        [[$iterm getInst] getName] $arrival [expr {$arrival - $sram_target}] [llength [sram_chain $iterm]]]
+    puts [format "SRAM clock: %-36s %.3f ns, %.3f ns to the aim, %d buffers, slew %.3f ns" \
+        [[$iterm getInst] getName] $arrival [expr {$arrival - $sram_target}] [llength [sram_chain $iterm]] \
+        [chain_slew $iterm]]
 }
 
 # The clock pins of the SRAMs
