@@ -62,7 +62,7 @@ INSERTED = [
     (re.compile(r"(clkbuf|clock)_"), "clock tree"),
     (re.compile(r"hold\d"), "hold"),
     (re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|input|output)\d"), "repair"),
-    (re.compile(r"reset_tree_"), "repair"),
+    (re.compile(r"reset_tree_|reset_port_delay\d"), "repair"),
     (re.compile(r"remap\d"), "logic"),
     (re.compile(r"(sram_diode_|ANTENNA_)\d"), "antenna"),
     (re.compile(r"FILLER_"), "fill"),
