@@ -227,10 +227,13 @@ foreach port [all_inputs] {
 }
 
 # The least period is the one at which the worst register check of the
-# clock, setup or recovery, just passes. Port paths are left out.
+# clock, setup or recovery, just passes. Port paths are left out: the paths
+# start at the clock's registers, so that a register path to a register
+# whose worst path comes from a port still counts.
 foreach clock [all_clocks] {
     set worst {}
-    foreach end [find_timing_paths -from $clock -to $clock -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set launch [all_registers -clock $clock -edge_triggered]
+    foreach end [find_timing_paths -from $launch -to $clock -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
         if {![$end is_check] || [get_property [get_property $end startpoint] is_port]} {
             continue
         }
