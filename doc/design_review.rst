@@ -353,8 +353,9 @@ the release run of release 1.2.
        the measured power table, the bar is power_mw at most 125 mW (13%
        below 143.9 mW) and 120 mW is an aim judged in the run record.
      - the power table by unit and cell class before and after (run 15 for
-       release 1.2), each measure's saving against its estimate, and the
-       goal in release 1.3's configuration
+       release 1.2, run 17 for release 1.3), each measure's saving against
+       its estimate (run 17: 28.6 mW against 28 mW estimated, 115.36 mW),
+       and the goal in release 1.3's configuration
    * - 26
      - Decoding the top working bit from CIC_RATIO, about 3 mm away in the
        register file, and sign-extending ahead of the shifter would put a
@@ -365,8 +366,9 @@ the release run of release 1.2.
        disarmed, and the sign extension is applied where the last comb stage
        loads, once per R cycles, so the scale and flag registers read local
        registers (specification, section 17.1).
-     - the worst paths into the CIC scale registers at the slow corner at
-       placement and in the release run, against release 1.2's
+     - the worst paths into the CIC scale and flag registers at the slow
+       corner on sign-off's parasitics: +0.939 ns from CIC_SHIFT in release
+       1.3's final layout against +0.893 ns in release 1.2's (run 17)
    * - 27
      - Release 1.2's latest sink arrives at 2.640 ns against the 2.7 ns
        window, so a smaller trunk, spine or quarter buffer moves every sink
@@ -376,8 +378,9 @@ the release run of release 1.2.
        leaves are sized down, within the band and the leaf slew limit, and
        the clock gates are moved to their registers before the tree is
        built (specification, section 17.4).
-     - the clock check at every corner and mode, and the clock tree's power
-       before and after
+     - the clock check at every corner and mode (run 17: 2.275 to 2.634 ns
+       at the slow corner), and the clock tree's power before and after
+       (22.72 and 15.05 mW, run 17)
    * - 28
      - The locked bench runs only R = 8 and R = 4,096, where every upper
        slice is off or every one is on, so a wrong slice threshold wraps the

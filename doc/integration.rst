@@ -329,3 +329,89 @@ directly: 0.057 ns at the fast corner (0.027 ns in release 1.0).
 
 The layout draws 143.9 mW on the workload at the typical corner (run
 14), 22.9 mW of it in the clock tree, against 143.0 mW for release 1.0.
+
+8 Release 1.3
+=============
+
+Release 1.3 holds release 1.2's function, clock, outline, pins and pin
+order, and draws less power (specification, section 17). For the chip it
+changes the items below and nothing else.
+
+* Power: the CIC datapath follows the ratio in slices, the MAC lanes'
+  idle accumulators see a held operand, 28 clock gates stop rarely loading
+  register groups, and the clock leaves are sized down where their sinks
+  arrive early. The register map, the STATUS bits and every timing budget
+  of the interface specification are release 1.2's.
+* The views are written from release 1.3's final layout, extracted as
+  sign-off defines its corners. ``make compare-views`` finds the LEF's size,
+  its 303 pins and the 301 rows of the pin order equal to release 1.0's, so
+  the chip's floorplan does not change.
+
+Power on the workload and on the ratio4096 run, each from sign-off's power
+check on the release layout of each release (run 17):
+
+==============================================  ===========  ===========
+Power (mW)                                      Release 1.2  Release 1.3
+==============================================  ===========  ===========
+workload, typical corner (1.20 V, 25 C)         143.95       115.36
+workload, slow corner (1.08 V, 125 C)           117.02       93.71
+ratio4096 run, typical corner                   79.75        65.51
+clock tree, workload, typical corner            22.90        15.42
+==============================================  ===========  ===========
+
+Four instances on the chip draw 461.4 mW on the workload at the typical
+corner with release 1.3, against 575.8 mW with release 1.2.
+
+The clock figures at the slow corner, as the project's clock check reads
+them on each extracted layout:
+
+===========================  ==============  ==============
+sample_clk, slow (ns)        Release 1.2     Release 1.3
+===========================  ==============  ==============
+every sink                   2.305 to 2.640  2.275 to 2.634
+registers                    2.524 to 2.640  2.501 to 2.634
+register mean                2.574           2.569
+SRAM lead on register mean   0.221 to 0.269  0.238 to 0.294
+skew over every sink         0.335           0.359
+config_clk, every sink       1.057 to 1.092  1.108 to 1.128
+===========================  ==============  ==============
+
+At the typical corner release 1.3 reads 1.454 to 1.701 ns over every sink,
+with a register mean of 1.654 ns and 0.247 ns of skew, and at the fast
+corner 0.985 to 1.188 ns, 1.141 ns and 0.203 ns. The clock gates' own clock
+pins lie at 1.473 to 2.152 ns at the slow corner.
+
+The models' main figures at the slow corner, read as in section 7:
+
+=================================  ===========  ===========
+Arc (slow, ns)                     Release 1.2  Release 1.3
+=================================  ===========  ===========
+minimum period, sample_clk         7.528        7.472
+setup, sample_clk ports            2.272        2.206
+hold, sample_clk ports             1.942        2.003
+setup, config_clk ports            3.725        2.865
+clock tree, latest                 2.633        2.612
+=================================  ===========  ===========
+
+Release 1.3's config_clk model gives a least period of 7.741 ns, from the
+register port's acknowledge to its held write data; the register port runs
+at 40 ns. The sample_clk port budgets hold at every corner (sign-off's slack
+check, run 17).
+
+Inside the block the resets meet recovery and removal at every corner in
+both modes (``make report-resets``, run 17). The sample reset's tree meets
+recovery by 1.841 ns at the slow corner in the functional mode and removal
+by 1.601 ns at the fast corner, and spreads over 0.633 ns at the slow
+corner. The config reset's tree meets removal by 1.320 ns. In shift mode the
+worst removal of the block is again the config synchronizer's, which
+config_rst_n clears through a delay cell in release 1.3: 0.118 ns at the
+fast corner (0.057 ns in release 1.2).
+
+The kit's extra DRC rule sets ran on release 1.2's GDS with no marker
+(run 15). They have not yet run on release 1.3's GDS. The block carries no
+metal fill, as in every release: fill and the kit's density rules are left
+to the chip (section 5).
+
+The chip takes release 1.3. Release 1.2 stays buildable by ``make
+rebuild-1.2`` and is the fallback should the extra rule sets find a marker
+in release 1.3's GDS.

@@ -50,3 +50,20 @@ kinross-1.2,setup_slack_ns,0.471195
 kinross-1.2,synth_cells,163336
 kinross-1.2,timed_endpoints,83630
 kinross-1.2,wire_length_um,8.18035e+06
+kinross-1.3,bench_chain_pass_cycles,2
+kinross-1.3,bench_regeneration_cycles,1500
+kinross-1.3,bench_tap_products_per_thousand_cycles,16000
+kinross-1.3,bench_trigger_gate_cycles,3
+kinross-1.3,cell_area_um2,2.88556e+06
+kinross-1.3,core_area_um2,4.96175e+06
+kinross-1.3,die_area_um2,5.04639e+06
+kinross-1.3,excepted_endpoints,3430
+kinross-1.3,exceptions,14
+kinross-1.3,hold_slack_ns,0.064145
+kinross-1.3,max_delays_ns,48
+kinross-1.3,period_ns,8
+kinross-1.3,power_mw,115.36
+kinross-1.3,setup_slack_ns,0.528948
+kinross-1.3,synth_cells,164255
+kinross-1.3,timed_endpoints,83902
+kinross-1.3,wire_length_um,7.95439e+06
