@@ -178,3 +178,13 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,895,293
+   * - 17
+     - 3ee8a82, 4bb53f6
+     - release 1.3, closure at the causes of run 16's misses; power by
+       measure; whole sign-off run
+     - +0.529 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 2,885,560
