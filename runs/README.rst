@@ -187,4 +187,13 @@ written, which that commit holds in their final form.
      - +0.064 (sign-off)
      - 0
      - 0
-     - 2,885,560
+     - 2,885,558
+   * - 18
+     - 7408bcc
+     - release 1.3, release run from a clean checkout
+     - +0.529
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2,885,558
