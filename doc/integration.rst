@@ -347,8 +347,10 @@ changes the items below and nothing else.
   its 303 pins and the 301 rows of the pin order equal to release 1.0's, so
   the chip's floorplan does not change.
 
-Power on the workload and on the ratio4096 run, each from sign-off's power
-check on the release layout of each release (run 17):
+Release 1.3's figures below come from run 17's final layout, which the
+release run (run 18) built again byte for byte. Power on the workload and
+on the ratio4096 run, each from sign-off's power check on the release
+layout of each release (run 17):
 
 ==============================================  ===========  ===========
 Power (mW)                                      Release 1.2  Release 1.3
