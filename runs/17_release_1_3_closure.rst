@@ -101,7 +101,11 @@ Layout 17c, ``--only slack,electrical,clocks`` with its own folder:
 
 Both aims are met: setup +0.529 ns against +0.471 ns, hold +0.064 ns
 against +0.057 ns. The SRAM read paths no longer lead: the first is a
-history SRAM's at +0.675 ns. The clock balance stage's log put the SRAM
+history SRAM's at +0.675 ns, and the bank capture registers read +1.97 ns
+(+0.433 ns in run 16). Release 1.2's worst path class, into the lane
+groups' coefficient registers (+0.471 ns in release 1.2, +0.457 ns in run
+16), reads +0.71 ns at its worst, group 1's coefficient[9] (sign-off's
+parasitics of the whole run below, read in the layout tool's timer). The clock balance stage's log put the SRAM
 leads at 0.240 to 0.298 ns; the clock check below reads 0.238 to 0.294 ns.
 The paths into the CIC scale and flag registers, which the CIC slices were
 feared to lengthen (design review, finding 26), read +0.939 ns from
