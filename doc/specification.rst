@@ -1432,6 +1432,19 @@ clock leaves and power recovery              4              3.1
 total                                        28             28.6
 ===========================================  =============  ===========
 
+Operand isolation saved 3 mW less than estimated because the estimate took
+each of a lane's five accumulators to load one cycle in five and its adder
+to stay still while idle. On the workload, the four FIR1 accumulators load
+in 10.3% of the cycles and the FIR2 accumulator in 41%, almost always for
+one cycle at a time (run 19). Each load swings an isolated adder's operand
+from zero to the product and back, two changes where release 1.2 saw one
+product step a cycle, and a swing from zero flips more bits than a step
+between products. The FIR1 accumulators' adders therefore still toggle 34%
+as often as in release 1.2 (2.87 mW saved of 4.62), and the FIR2
+accumulator's adder toggles 5% more often (0.22 mW more). The product's
+fan-out cells, which all five adders shared, saved 0.99 mW, and the
+accumulator registers 3.38 mW.
+
 17.6 Closure
 ------------
 

@@ -197,3 +197,12 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,885,558
+   * - 19
+     - 7408bcc; 29e3530
+     - release 1.3's extra DRC rule sets; operand isolation by accumulator
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - running
+     - 2,885,558

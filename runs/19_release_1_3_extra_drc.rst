@@ -1,0 +1,84 @@
+.. ==========================================================================
+.. 19_release_1_3_extra_drc.rst
+.. Release 1.3's extra DRC, and the operand isolation shortfall traced
+.. ==========================================================================
+
+=============================================================
+Run 19: release 1.3's extra DRC rule sets, operand isolation
+=============================================================
+
+1 Run
+=====
+
+This run ran the kit's extra DRC rule sets on release 1.3's release GDS,
+and traced why the accumulator operand isolation saved 7.0 mW against its
+estimate of 10 mW (run 17). It made no layout and changed no design file.
+
+2 Extra DRC rule sets on release 1.3's GDS
+==========================================
+
+``make drc-extra`` runs on release 1.3's release GDS (the GDS of run 18's
+release build, in its clean clone of commit 7408bcc) with the kit's extra
+rule sets switched on, the time-outs raised eight times and one job
+(``THREADS=1``), from 06:58 UTC, beside no sign-off run. A sampler reads
+the memory of its processes every 20 s, and the make call runs under
+``/usr/bin/time``. The run had not ended when this record was first
+written; its result is added here when it ends.
+
+3 Operand isolation by accumulator
+==================================
+
+``make power-table`` now splits the accumulator adders of the MAC lanes by
+accumulator (commit 29e3530): a cell counts for one accumulator when
+everything its output reaches up to the next register is that
+accumulator's registers, summed over the 16 lanes, and for several
+accumulators otherwise. Beside each accumulator it gives the output
+toggles of those cells per cycle, the accumulator registers' power, and
+the mean loads and enable activations per cycle of its clock gate. The
+split adds to the table's accumulator adder part within 0.0000% on all
+three reports below, and stops with an error where an enable's activity is
+missing (seen on a copy of the activity file without one gate's enable).
+
+It ran on the same three reports as run 17: release 1.2's layout (run 14's
+release build, in its clean clone), and release 1.3's layout 17c with and
+without the flow's power steps. The isolation is an RTL measure, so release
+1.3 is read without the flow's steps, as in run 17's table of measures
+(the layout with them reads within 0.016 mW on every row):
+
+===========  ========  =======  ========  =======  =========  =========  ======  ===========
+Accumulator  Adders    Toggles  Adders    Toggles  Registers  Registers  Loads   Activations
+             1.2 (mW)  1.2      1.3 (mW)  1.3      1.2 (mW)   1.3 (mW)
+===========  ========  =======  ========  =======  =========  =========  ======  ===========
+0 (FIR1)        1.153    919.1     0.442    318.3      1.410      0.675  0.1033       0.1033
+1 (FIR1)        1.158    919.5     0.434    315.9      1.389      0.665  0.1033       0.1033
+2 (FIR1)        1.154    918.6     0.436    312.9      1.423      0.683  0.1033       0.1033
+3 (FIR1)        1.155    919.2     0.439    317.6      1.393      0.687  0.1033       0.1033
+4 (FIR2)        1.176    936.3     1.397    978.4      2.710      2.240  0.4099       0.3716
+several         1.182    369.2     0.191     44.1
+total           6.979   4981.8     3.340   2287.3      8.326      4.950
+===========  ========  =======  ========  =======  =========  =========  ======  ===========
+
+Loads and activations are per cycle of sample_clk and equal in both
+releases, since the workload and the lane schedule are the same. The
+estimate of run 15 took each of a lane's five accumulators to load one
+cycle in five and its adder to stay still while idle: four of five adders
+(5.6 mW) and the idle accumulators' moving inputs (4.8 of 6.0 mW). The
+table shows two things that it missed:
+
+- The loads are not one in five. The four FIR1 accumulators load in 10.3%
+  of the cycles each and the FIR2 accumulator in 41%, and the loads come
+  singly: every FIR1 load is an activation of its own, and the FIR2
+  accumulator has 0.37 activations for 0.41 loads.
+- An isolated adder is not still around a load. Each activation swings its
+  operand from zero to the product and back, two changes where release 1.2
+  saw one product step a cycle, and a swing from zero flips more bits than a
+  step between two products (a negative product's sign extension flips all
+  of the upper bits). At 0.21 swings a cycle, the FIR1 adders keep 34% of
+  their toggles; at 0.74, the FIR2 adder toggles 5% more than before.
+
+So the FIR1 accumulators' adders saved 2.87 mW of 4.62, the FIR2
+accumulator's adder drew 0.22 mW more, the cells that fan the product out
+to all five adders saved 0.99 mW, and the registers saved 3.38 mW (2.91 of
+it in the FIR1 accumulators): 7.02 mW in all. A held operand, or one adder
+shared by the five accumulators, might save more of the adders' 3.34 mW;
+neither was estimated or built, and release 1.3 stays as signed off.
