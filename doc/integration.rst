@@ -139,8 +139,12 @@ pin order     kinross_pins.csv   signal pins by edge, as in section 5.1
 ============  =================  =============================================
 
 The corners of the models and parasitics are listed below. Each model is
-timed on the SPEF of its own corner, with only that corner's libraries
-loaded. The kit characterizes its SRAMs for the fast corner at -55 C, so the
+written in a layout tool session of its own and timed on the SPEF of its
+own corner, with only that corner's libraries loaded, since with several
+corners loaded a model would take the slow corner's clock-to-output and
+hide hold misses at the top. In release 1.3's views, chain_out_valid
+follows sample_clk by 1.50 ns in the fast model and 3.49 ns in the slow
+one, at the first point of their tables. The kit characterizes its SRAMs for the fast corner at -55 C, so the
 SRAM arcs of the fast model are at -55 C while its cells are at -40 C.
 
 =======  ======  ===========  ========================  ===============
@@ -151,7 +155,8 @@ typical  1.20 V  25 C         nominal RC                typ_1p20V_25C
 fast     1.32 V  -40 C        minimum RC (R, C x 0.89)  fast_1p32V_m55C
 =======  ======  ===========  ========================  ===============
 
-The models are written from the functional mode's constraints. Their setup,
+The models are written from the functional mode's constraints without the
+input drivers, which would otherwise be counted into every arc. Their setup,
 hold and pulse-width arcs include the block's 5% derate, and the minimum
 period arcs its setup uncertainty as well. The output delays and clock-tree
 delays are nominal, so the top applies its own derate to them. Output delay
