@@ -324,8 +324,10 @@ the release run of release 1.2.
        time-outs, and no sign-off run beside it. Release 1.1 is judged
        under the release bars only by a whole ``--release`` run.
      - run 12 for the equivalence attempt (3,744 s in a slot of its own,
-       1.6 GB). The extra DRC run on release 1.2's GDS (``make drc-extra``,
-       time-outs times 8) has not been made yet and is listed as open.
+       1.6 GB). The extra DRC runs (``make drc-extra``, time-outs times 8,
+       one core, no sign-off run beside them): release 1.2's GDS in run 15 (5 h
+       59 min) and release 1.3's in run 19 (4 h 42 min, largest process
+       17.9 GB), no marker in either.
    * - 23
      - The reset trees would have been rooted at the synchronizers. The
        output of each synchronizer has one load, its test-mode multiplexer,

@@ -1314,7 +1314,8 @@ GDS with raised time-outs, in a slot of its own.
 In run 14, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
 commit 3364886 built release 1.2 and gave SIGNOFF PASS under the release
 bars, with 31 checks passed and the lock compared, and every own check
-passed. The extra rule sets have not run on release 1.2's GDS yet.
+passed. The extra rule sets ran afterwards on release 1.2's GDS (run 15)
+and on release 1.3's (run 19), each alone on one core, with no marker.
 
 17 Release 1.3
 ==============

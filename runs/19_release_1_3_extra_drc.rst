@@ -10,20 +10,58 @@ Run 19: release 1.3's extra DRC rule sets, operand isolation
 1 Run
 =====
 
-This run ran the kit's extra DRC rule sets on release 1.3's release GDS,
-and traced why the accumulator operand isolation saved 7.0 mW against its
+This run ran the kit's extra DRC rule sets on release 1.3's release GDS
+(no marker), and traced why the accumulator operand isolation saved 7.0 mW against its
 estimate of 10 mW (run 17). It made no layout and changed no design file.
 
 2 Extra DRC rule sets on release 1.3's GDS
 ==========================================
 
-``make drc-extra`` runs on release 1.3's release GDS (the GDS of run 18's
+``make drc-extra`` ran on release 1.3's release GDS (the GDS of run 18's
 release build, in its clean clone of commit 7408bcc) with the kit's extra
 rule sets switched on, the time-outs raised eight times and one job
-(``THREADS=1``), from 06:58 UTC, beside no sign-off run. A sampler reads
-the memory of its processes every 20 s, and the make call runs under
-``/usr/bin/time``. The run had not ended when this record was first
-written; its result is added here when it ends.
+(``THREADS=1``), from 06:55 to 11:38 UTC, beside no sign-off run and no
+layout run. A sampler read the resident memory of its processes every
+20 s, and the make call ran under ``/usr/bin/time``. Sign-off's DRC check
+passed with no marker in 16,927 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 16927 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+   gds/wires   0 shapes of the database are missing from the GDS
+   gds/cells   0 cells differ between the GDS and the database
+   deck        ran 862 KLayout rules
+   Number of DRC errors for maximum rule set: 0
+
+The check read the DEF and GDS of the release (SHA-256 be293b14... and
+bbd57e32...), the files that run 18 signed off. It ran in the parts below,
+one after the other. Time is KLayout's own for each deck and the sampler's
+for the first part. Memory is the sampled peak of the largest process, and
+in brackets that of all the run's processes together (sign-off's own
+process held 4.9 GB throughout), in GB of 10^9 bytes. ``/usr/bin/time``
+read a largest resident size of 17,856,088 kB.
+
+=====================================  =====  =======  ========  ===========
+Part                                   Rules  Markers  Time (s)  Memory (GB)
+=====================================  =====  =======  ========  ===========
+GDS against the database               2      0        about     5.0 (5.0)
+                                                       400
+maximal deck (main and extra rules),   272    0        14,300    16.9 (22.1)
+flat, one thread
+main rules, well tables                9      0        490       2.7 (7.8)
+main rules, front-end tables           41     0        910       7.6 (12.8)
+main rules, back-end tables            540    0        810       5.8 (11.0)
+=====================================  =====  =======  ========  ===========
+
+The maximal deck stayed above 11.8 GB for 3 h 15 min. The whole make call
+took 4 h 42 min, against 5 h 59 min on release 1.2's GDS (run 15), whose
+maximal deck took 18,584 s. No marker was found, so nothing is carried into
+a later layout from it, and none is listed for release 1.2, whose GDS had
+none either. The density rules were not run, since the block carries no
+fill; fill and density are left to the chip.
 
 3 Operand isolation by accumulator
 ==================================

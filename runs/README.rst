@@ -204,5 +204,5 @@ written, which that commit holds in their final form.
      - as run 18
      - as run 18
      - as run 18
-     - running
+     - 0 (862 rules)
      - 2,885,558
