@@ -12,7 +12,8 @@ Run 19: release 1.3's extra DRC rule sets, operand isolation
 
 This run ran the kit's extra DRC rule sets on release 1.3's release GDS
 (no marker), and traced why the accumulator operand isolation saved 7.0 mW against its
-estimate of 10 mW (run 17). It made no layout and changed no design file.
+estimate of 10 mW (run 17). It made no layout and changed no design file;
+the layout is run 17's, whose record holds its picture.
 
 2 Extra DRC rule sets on release 1.3's GDS
 ==========================================
