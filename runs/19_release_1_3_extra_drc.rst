@@ -11,7 +11,7 @@ Run 19: release 1.3's extra DRC rule sets, operand isolation
 =====
 
 This run ran the kit's extra DRC rule sets on release 1.3's release GDS
-(no marker), and traced why the accumulator operand isolation saved 7.0 mW against its
+(no marker), retried release 1.1's open equivalence item, and traced why the accumulator operand isolation saved 7.0 mW against its
 estimate of 10 mW (run 17). It made no layout and changed no design file;
 the layout is run 17's, whose record holds its picture.
 
@@ -121,3 +121,20 @@ to all five adders saved 0.99 mW, and the registers saved 3.38 mW (2.91 of
 it in the FIR1 accumulators): 7.02 mW in all. A held operand, or one adder
 shared by the five accumulators, might save more of the adders' 3.34 mW;
 neither was estimated or built, and release 1.3 stays as signed off.
+
+4 Release 1.1's equivalence item, again
+=======================================
+
+Once the extra DRC run had ended, sign-off's equivalence check ran once
+more on release 1.1's rebuild (``signoff run --only equiv``, four jobs,
+nothing beside it), with the same sign-off version 1.6d as in run 18. It
+left the same 504 registers undecided, in 731 s and 1.6 GB:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 731 s
+           error registers: 504 of 19603 registers' next states are undecided:
+                 filter.group_block[1].lanes.lane_block[2].lane.partial_high[10], ...
+
+The item stays open in signoff/pending with its reason starting with
+``tool:``, and release 1.1's own proof of its kept endpoints stands in.
