@@ -9,6 +9,7 @@ include flow/Makefile.views
 include flow/Makefile.abutment
 include flow/Makefile.sizes
 include flow/Makefile.releases
+include flow/Makefile.eco
 
 PYTHON         ?= python3
 SIGNOFF_DIR     = build/signoff

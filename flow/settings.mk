@@ -24,11 +24,27 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release
 # ============================================================================
 
-# The main sources build release 1.3. Releases 1.0, 1.1 and 1.2 are rebuilt
-# from their own commits (flow/Makefile.releases).
-export RELEASE            = 1.3
+# The main sources build release 1.3. Release 1.4 is a metal-only ECO on
+# release 1.3's final layout, from a copy of the sources under build/ with
+# the patch in eco/ applied. Releases 1.0, 1.1 and 1.2 are rebuilt from
+# their own commits (flow/Makefile.releases).
+# The source list follows the release alone, because make exports it and a
+# recursive make for the other release would otherwise inherit it.
+export RELEASE           ?= 1.3
+export START_DIR          = build/$(DESIGN)_1_3
+export ECO_PATCH          = eco/release_1_4.patch
+export ECO_SOURCE         = build/eco/src
+export ECO_DESIGN         = build/eco/design.json
+
+ifeq ($(RELEASE),1.3)
 export BUILD_DIR          = build/$(DESIGN)_1_3
 export RTL_FILES          = $(SOURCE_RTL_FILES)
+else ifeq ($(RELEASE),1.4)
+export BUILD_DIR          = build/$(DESIGN)_1_4
+export RTL_FILES          = $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
+else
+$(error RELEASE is 1.3 or 1.4)
+endif
 
 # ============================================================================
 # Synthesis
