@@ -14,10 +14,13 @@ include flow/Makefile.eco
 PYTHON         ?= python3
 SIGNOFF_DIR     = build/signoff
 
-SIGNOFF_CONFIG  = signoff/kinross_1_3.toml
-SIGNOFF_NAME    = kinross-1.3
+SIGNOFF_CONFIG  = signoff/kinross_$(subst .,_,$(RELEASE)).toml
+SIGNOFF_NAME    = kinross-$(RELEASE)
 
-.PHONY: check-route equivalence-routed scan
+# Folders of release 1.4's extra runs carry its number, release 1.3's none.
+RELEASE_SUFFIX  = $(if $(filter 1.4,$(RELEASE)),_1_4)
+
+.PHONY: check-route equivalence-routed scan eco-test signoff-release
 .PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra power-variants clean
 
 # ============================================================================
@@ -25,7 +28,7 @@ SIGNOFF_NAME    = kinross-1.3
 # ============================================================================
 
 TEST_TARGETS = model-test unit-test column four-state slices bench-signoff place check-floorplan early \
-               final check-route equivalence-routed scan
+               final check-route equivalence-routed scan eco-test
 
 test: $(TEST_TARGETS)
 
@@ -58,7 +61,11 @@ slices:
 # Routed layout
 # ============================================================================
 
+ifeq ($(RELEASE),1.4)
+ROUTE_DRC_REPORTS = $(ECO_DIR)/eco_drc.rpt
+else
 ROUTE_DRC_REPORTS = $(REPORT_DIR)/5_2_drt_drc.rpt $(REPORT_DIR)/5_3_eco_drc.rpt
+endif
 
 check-route: $(BUILD_DIR)/6_final.odb
 	$(PYTHON) flow/check_route.py --slack $(REPORT_DIR)/6_final_slack.txt --drc $(ROUTE_DRC_REPORTS)
@@ -70,30 +77,50 @@ scan: $(BUILD_DIR)/6_final.odb
 	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v
 	bash tests/scan/run.sh --expect-fail $(BUILD_DIR)/6_final.v
 
+# Release 1.4's ECO stage on release 1.3's final layout, with its router
+# check and the proof of its routed netlist
+eco-test:
+	$(MAKE) RELEASE=1.4 final check-route equivalence-routed
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(SIGNOFF_DIR)/bench
+BENCH_DIR = $(SIGNOFF_DIR)/bench$(RELEASE_SUFFIX)
+
+bench-signoff: $(if $(filter 1.4,$(RELEASE)),$(ECO_DESIGN))
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BENCH_DIR)
 
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
 # Release 1.3 is built from the committed sources and signed off, then
-# every own check runs. The target fails at the end if the sign-off command
-# or any check failed.
+# release 1.4 by its ECO on release 1.3's final layout. Each release runs
+# every own check after the sign-off command, and the target fails at the
+# end if the command or any check failed in either release. Release 1.4's
+# floorplan check reads its final layout, since it has no placement stage.
 OWN_CHECKS = check-floorplan check_clocks report-resets scan views check-views check-views-fails \
              compare-views abutment abutment-flat
+ifeq ($(RELEASE),1.4)
+OWN_CHECKS += equivalence-routed mask-list mask-list-fails
+signoff-release: export CHECK_LAYOUT = $(BUILD_DIR)/6_final.odb
+endif
 
-signoff: final
+signoff:
+	@failed=""; \
+	$(MAKE) RELEASE=1.3 signoff-release || failed=" 1.3"; \
+	$(MAKE) RELEASE=1.4 signoff-release || failed="$$failed 1.4"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in release$$failed"; exit 1; fi; \
+	echo "signoff: both releases passed the sign-off command and every own check"
+
+signoff-release: final
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=" sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff-release $(RELEASE): failed:$$failed"; exit 1; fi; \
+	echo "signoff-release $(RELEASE): the sign-off command and every own check passed"
 
 # The kit's extra DRC rule sets, run once on the release's GDS from a copy
 # of its configuration with them switched on and the time-outs raised
@@ -103,7 +130,7 @@ drc-extra: $(SIGNOFF_DIR)
 	{ echo "patience = $(DRC_EXTRA_PATIENCE)"; sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG); } \
 	    > $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
 	grep -qx 'extra_rules = true' $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml
-	signoff run $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra
+	signoff run $(SIGNOFF_DIR)/$(basename $(notdir $(SIGNOFF_CONFIG)))_extra.toml --only drc -j $(THREADS) --out $(SIGNOFF_DIR)/drc_extra$(RELEASE_SUFFIX)
 
 # Power at the slow corner and on the ratio4096 run, beside the typical
 # corner on the workload that the sign-off run gives, each from a copy of
@@ -114,11 +141,11 @@ power-variants: $(SIGNOFF_DIR)
 	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\ncorner = "slow_1p08V_125C"\n'; } \
 	    > $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_slow.toml
 	signoff run $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_slow.toml --only power -j $(THREADS) \
-	    --out $(SIGNOFF_DIR)/power_slow
+	    --out $(SIGNOFF_DIR)/power_slow$(RELEASE_SUFFIX)
 	{ cat $(SIGNOFF_CONFIG); printf '\n[power]\nworkload = "test=ratio4096"\n'; } \
 	    > $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_ratio4096.toml
 	signoff run $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_ratio4096.toml --only power -j $(THREADS) \
-	    --out $(SIGNOFF_DIR)/power_ratio4096
+	    --out $(SIGNOFF_DIR)/power_ratio4096$(RELEASE_SUFFIX)
 
 $(SIGNOFF_DIR):
 	mkdir -p $@
