@@ -152,7 +152,8 @@ Addr    Name              Bits   Access  Reset   Meaning
                                                  while armed
 0x005   GATE_DELAY        15:0   RW      0       extra trigger delay in cycles
 0x006   GATE_WIDTH        15:0   RW      0       window length in samples (windowed mode)
-0x007   FIR2_LENGTH       7:0    RW      64      L2, 8 to 250 and at most 2GR; fixed while armed
+0x007   FIR2_LENGTH       7:0    RW      64      L2, 8 to 250 and at most 2GR; fixed while armed;
+                                                 a write starts the generator
 0x008   POINT_LENGTH      15:0   RW      0       FIR2 outputs per point, minus one
 0x009   SETTLE_OUTPUTS    15:0   RW      0       FIR2 outputs skipped after the strobe
 0x00A   STROBE_DELAY      2:0    RW      0       extra strobe delay in cycles
@@ -173,6 +174,13 @@ in bits 17 to 0.
 The STATUS bits are listed below. DROPPED and the three clipping bits are
 cleared by writing 1. The other bits ignore writes. The clipping bits 5 to 7
 are defined from release 1.1 on; release 1.0 returns them as 0.
+
+PULSE_PERIOD, PULSE_DUTY and FIR2_LENGTH are the pulse parameters. A write
+to any of them that is taken starts the generator, whatever value it holds,
+because a bank is laid out for the L2 that the generator read when it
+started (specification, section 4). A FIR2_LENGTH write while armed is not taken and starts
+nothing. In release 1.3 only PULSE_PERIOD and PULSE_DUTY start the
+generator (erratum 3 of the specification).
 
 =====  =================  ==========================================================
 Bit    Name               Meaning
@@ -255,6 +263,19 @@ pulse-parameter write in the cycle in which a      the pass keeps the active ban
 pass that would swap starts                        and the swap request are cancelled; the generator
                                                    restarts on the idle bank
 pulse-parameter write while the generator runs     the generator restarts with the new values
+FIR2_LENGTH write of the value already held while  the pending bank is cancelled and the generator
+a bank is pending                                  restarts, so BANK_PENDING falls and rises again
+                                                   when the new bank is written; release 1.3 kept
+                                                   the pending bank
+FIR2_LENGTH write after which the pulse            GENERATOR_REFUSED rises and BANK_PENDING stays
+parameters' response is longer than the new L2     low; the active bank does not fit the new L2, so
+                                                   points read it with undefined results until a
+                                                   pulse-parameter write that the generator accepts
+                                                   and the swap that follows; release 1.3 started no
+                                                   generator and reported nothing
+strobe after a FIR2_LENGTH write and before        the point reads the bank of the earlier L2, and
+BANK_PENDING rises                                 its result is undefined; the host strobes only
+                                                   after BANK_PENDING rises
 strobe during a point                              the point ends without a result and ABORT_COUNT
                                                    counts it; the strobe starts a new point
 strobe while the previous point waits for its      the previous point completes; the new point
@@ -265,8 +286,11 @@ read of ABORT_COUNT or DROP_COUNT in the cycle     the read returns the value be
 of an event
 write that clears a counter in the cycle of an     the counter is zero afterwards
 event
-register write and an internal status update       the write wins, except for the clipping bits
-in one cycle                                       (next row)
+register write and an internal status update       the write wins, except for DROPPED and the
+in one cycle                                       clipping bits (next rows)
+write of 1 to DROPPED at the edge at which a       DROPPED stays 1, so a clear never hides a drop
+result is dropped                                  that the host has not read; release 1.3 cleared
+                                                   it (erratum 2 of the specification)
 write of 1 to a clipping bit at the edge at which  the bit stays 1, so a clear never hides a clip
 a counted output sets it (section 3.4)             that the host has not read
 =================================================  =================================================

@@ -193,10 +193,12 @@ The generator refuses a request with ``P < 512`` or ``Lh > L2``: it writes
 nothing, sets STATUS.GENERATOR_REFUSED and leaves no bank pending. ``L2`` is
 FIR2_LENGTH when the generator starts.
 
-A write to PULSE_PERIOD or PULSE_DUTY starts the generator, and a later write
-restarts it. It writes the idle bank and may use that bank as scratch. It
-finishes within 16,384 sample cycles of the last write, for every accepted
-input, and the bank is then pending (STATUS.BANK_PENDING).
+A pulse-parameter write, a taken write to PULSE_PERIOD, PULSE_DUTY or
+FIR2_LENGTH of any value, starts the generator, and a later one restarts it.
+It writes the idle bank and may use that bank as scratch. It finishes within
+16,384 sample cycles of the last such write, for every accepted input, and
+the bank is then pending (STATUS.BANK_PENDING). Release 1.3 counts only
+PULSE_PERIOD and PULSE_DUTY writes (erratum 3, section 18.1).
 
 2.9 Points
 ----------
@@ -347,7 +349,14 @@ pending flag clears. A pulse-parameter write clears the pending flag and the
 requested swap in the cycle in which it lands.
 
 After reset neither bank holds coefficients. Results of points before the
-first swap are undefined.
+first swap are undefined. A bank is laid out for the L2 that the generator
+read, so after a FIR2_LENGTH write the active bank is undefined for the new
+L2 until the bank generated for it is swapped in. Points strobed before
+BANK_PENDING rises read the old bank, and their results are undefined, so
+the host strobes only after BANK_PENDING rises. If the generator refuses the
+new L2 (``Lh > L2``), GENERATOR_REFUSED rises, BANK_PENDING never does, and
+the active bank does not fit L2 until a pulse-parameter write that the
+generator accepts.
 
 5 Memories
 ==========

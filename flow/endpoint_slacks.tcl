@@ -71,7 +71,7 @@ if {[info exists ::env(SLACK_TOUCHED)] && $::env(SLACK_TOUCHED) ne ""} {
     }
     close $list
     set channel [open $::env(SLACK_CONE) w]
-    foreach pin [all_fanout -from $touched -endpoints_only -flat] {
+    foreach pin [get_fanout -from $touched -endpoints_only -flat] {
         puts $channel [get_full_name $pin]
     }
     close $channel
