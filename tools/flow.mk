@@ -13,3 +13,6 @@ layout = laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /
 # read-back's connectivity check, both by the layout tool's own means
 export ECO_ROUTE_OPTIONS = -bridge_antennas
 export ECO_WIRING_CHECK  = tools/eco_wiring.tcl
+
+# Layout tool command for scripts that call it themselves
+export LAYOUT_TOOL = laypnr
