@@ -78,9 +78,10 @@ scan: $(BUILD_DIR)/6_final.odb
 	bash tests/scan/run.sh --expect-fail $(BUILD_DIR)/6_final.v
 
 # Release 1.4's ECO stage on release 1.3's final layout, with its router
-# check and the proof of its routed netlist
+# check and the proof of its routed netlist. The GDS and the picture are
+# left to the sign-off run.
 eco-test:
-	$(MAKE) RELEASE=1.4 final check-route equivalence-routed
+	$(MAKE) RELEASE=1.4 check-route equivalence-routed
 
 # ============================================================================
 # Sign-off

@@ -395,3 +395,97 @@ the release run of release 1.2.
        the new RTL before layout work, and a survivor gets a better test.
      - ``make unit-test`` (tests/unit/cic_slices_run.sh), ``make slices``
        with its failing form, and the mutant report of release 1.3
+
+6 Release 1.3 as landed and release 1.4
+=======================================
+
+Release 1.3's RTL was read against the interface specification and the
+specification, and its register file was simulated alone. The RTL agreed
+with the documents everywhere read, and two faults of the specification
+were shown, which release 1.4 fixes as errata 2 and 3 (specification,
+section 18.1). The plan of release 1.4, a metal-only ECO on release 1.3's
+routed layout, was then read against the requirements, release 1.1's ECO and
+sign-off's notes. The findings of both readings are listed below with the
+fix and the test or run that covers each. Run 21 is the release run of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A clearing write of STATUS.DROPPED at the edge of a new drop wins, so
+       DROPPED reads 0 and the host is told that nothing new was lost.
+     - moderate
+     - The set wins for DROPPED, as for the clipping bits (erratum 2).
+     - the drops run's probes at the edge of a drop, which fail on release
+       1.3's RTL (run 20)
+   * - 30
+     - A FIR2_LENGTH change between generation and arming leaves the banks
+       laid out for the old length, with no status bit and no regeneration.
+     - serious
+     - Every taken FIR2_LENGTH write is a pulse-parameter write, and points
+       strobed before the new bank is pending have undefined results
+       (erratum 3).
+     - the swap run's changes from 64 to 32 and back, which fail on release
+       1.3's RTL (run 20)
+   * - 31
+     - The integration notes named release 1.2 in their opening and release
+       1.3 in section 8, gave release 1.0's power as the block's, and
+       described a held operand where the RTL forces a zero addend.
+     - moderate
+     - The notes name one release, give its clock and power figures in
+       sections 3 and 4, and describe the zero addend.
+     - the integration notes of release 1.4
+   * - 32
+     - A detailed route of the whole block after the ECO moves nets that the
+       patch does not touch (692 in release 1.1's run 10).
+     - serious
+     - Every other net is held as special wiring in a session from the DEF,
+       the touched nets are routed alone and spliced into a copy of the
+       start, and the goal bounds the rerouted nets at exactly the touched
+       count.
+     - the frozen item's nets_rerouted of 8 against the stage's list of 8,
+       and the ECO stage's byte check with its failing inputs (runs 20
+       and 21)
+   * - 33
+     - An antenna repair would need a diode, which a metal-only ECO cannot
+       add.
+     - moderate
+     - The router cures antennas by layer jumps alone, and the stage stops
+       before writing if a touched net still breaks a rule or a cell is
+       added.
+     - sign-off's antenna item and the frozen base layers (run 21), and the
+       stage's antenna case with the kit's ratios cut to 1/100
+   * - 34
+     - After a refused regeneration the host rule "wait for GENERATOR_BUSY
+       to fall" reproduces erratum 3.
+     - serious
+     - The host strobes only after BANK_PENDING rises, and GENERATOR_REFUSED
+       after a FIR2_LENGTH write means that the active bank does not fit L2.
+     - the registers run's refused regeneration (FIR2_LENGTH 64 to 32 under
+       a 40-tap response), which fails on release 1.3's RTL (run 20)
+   * - 35
+     - A FIR2_LENGTH write of the value held cancels a good pending bank.
+     - moderate
+     - The interface specification states it as the outcome, a change from
+       release 1.3, since a compare would need more cells than a spare
+       group holds.
+     - the registers run's rewrite of the value held while a bank is
+       pending, which fails on release 1.3's RTL (run 20)
+   * - 36
+     - The sign-off configuration could not measure what the plan keeps: the
+       clock tree's wires, the layers above the routing, the netlist outside
+       the two cones, and timing away from the touched cones.
+     - moderate
+     - The frozen item keeps the netlist with the two spares and two
+       registers excepted by name, the clock tree and four named layers,
+       and the run record sets both releases' endpoints side by side and
+       traces every move beyond 5 ps outside the touched cones.
+     - the frozen item in the release run (run 21), and the endpoint report
+       and trace (run 20)

@@ -7,11 +7,13 @@
 Kinross-PRD receiver macro: integration
 ==========================================
 
-Release 1.2 is the release that the chip takes. It replaces releases 1.0
-and 1.1 and keeps release 1.0's outline, pins and pin order, so sections 1
-to 5 hold for it as written, with the figures of release 1.0's layout (run
-09) where a section gives them. Section 7 gives release 1.2's figures beside
-those of the earlier releases.
+Release 1.4 is the release that the chip takes. It is release 1.3's layout
+with errata 2 and 3 of the specification fixed by a metal-only ECO, so the
+base masks of release 1.3 stand and only the metal and via layers of the
+mask list in section 9 are made again. It keeps release 1.0's outline, pins
+and pin order, and sections 1 to 5 give its figures, from its release run
+(run 21). Sections 6 to 9 give what each later release changed for the
+chip, and section 9 sets release 1.4's figures beside release 1.3's.
 
 1 Column
 ========
@@ -64,37 +66,34 @@ sample_clk enters at the west edge next to the ADC pins, and config_clk at
 the east edge. The insertion delay is taken from the clock pin to every
 register and SRAM clock pin, registers behind clock gates included. The
 clock gates' own clock pins are pins of the tree and are listed apart. The
-figures of the release layout (run 09, commit 7887d3a) are listed
-below, as the project's clock check reads them on the extracted layout at
-each corner's RC, midway between the early and late edge.
+figures of release 1.4's final layout are listed below, as the project's
+clock check reads them on the extracted layout at each corner's RC, midway
+between the early and late edge (run 21).
 
 ===========================  ==============  ==============  ==============
 sample_clk (ns)              slow            typical         fast
 ===========================  ==============  ==============  ==============
-every sink                   2.267 to 2.652  1.375 to 1.623  0.972 to 1.155
-registers                    2.491 to 2.652  1.529 to 1.623  1.077 to 1.155
-register mean                2.556           1.570           1.111
-SRAM lead on register mean   0.240 to 0.289  0.162 to 0.195  0.114 to 0.138
-skew over every sink         0.385           0.248           0.183
-clock gates' clock pins      1.488 to 2.075  0.924 to 1.275  0.675 to 0.914
-config_clk, every sink       1.094 to 1.115  0.675 to 0.686  0.487 to 0.496
+every sink                   2.277 to 2.634  1.454 to 1.701  0.985 to 1.188
+registers                    2.501 to 2.634  1.604 to 1.701  1.096 to 1.188
+register mean                2.569           1.654           1.141
+SRAM lead on register mean   0.238 to 0.292  0.153 to 0.200  0.105 to 0.156
+skew over every sink         0.357           0.247           0.203
+clock gates' clock pins      1.473 to 2.152  0.964 to 1.393  0.681 to 0.972
+config_clk, every sink       1.108 to 1.128  0.724 to 0.738  0.509 to 0.524
 ===========================  ==============  ==============  ==============
 
 The insertion window of the specification (2.2 to 2.7 ns at the slow
-corner) holds for every sink with 0.067 ns to spare at the bottom and
-0.048 ns at the top, and the skew stays within 0.6 ns at every corner, in
-both modes. Sign-off's own clock figures of the same run are 2.534 ns of
-mean latency and 0.161 ns of skew at the registers, about 0.02 ns earlier
-than the project's check. The SRAM clock pins lead the registers by 0.2 to
-0.3 ns, so that the 512x64 read path keeps its slack. The Liberty models
-give the insertion of each corner as their clock tree arcs.
+corner) holds for every sink with 0.077 ns to spare at the bottom and
+0.066 ns at the top, and the skew stays within 0.6 ns at every corner, in
+both modes. The SRAM clock pins lead the registers by 0.2 to 0.3 ns, so
+that the 512x64 read path keeps its slack. The Liberty models give the
+insertion of each corner as their clock tree arcs.
 
 sample_clk must run while sample_rst_n is low, because the sample-domain
 reset is synchronized on both edges. The minimum reset lengths are in the
 specification (section 6.2). Inside the block the synchronized resets meet
-recovery by 1.113 ns and removal by 1.452 ns at the slow corner in the
-functional mode, and removal by 0.027 ns at the fast corner in shift mode,
-where test_mode bypasses the synchronizers. test_mode and scan_en are
+recovery and removal at every corner in both modes (section 8 gives the
+figures, which release 1.4 keeps). test_mode and scan_en are
 static in the functional mode and tied low there.
 
 4 Power
@@ -108,12 +107,15 @@ grid above it. Where a TopMetal2 line is wider than 5 um and runs beside
 another for over 50 um, the chip keeps 5 um between them (the kit's rule
 TM2.bR).
 
-The release layout (run 09) draws 143.0 mW on the workload at the
-typical corner, 21.9 mW of it in the clock tree and 6.8 mW in the SRAMs.
+Release 1.4 draws POWER_14 mW on the workload at the typical corner,
+CLOCK_14 mW of it in the clock tree and MACRO_14 mW in the SRAMs (run 21).
 Fed ideally at its 225 VDD and 224 VSS pin shapes on TopMetal1, as
-sign-off takes a block's pins, its own static drop is 0.64 mV (0.053% of
-1.2 V), so nearly all of the 3% is left to the chip's grid. The figure
-leaves out the chip's TopMetal2 grid and its bumps.
+sign-off takes a block's pins, its own static drop is IR_14, so nearly
+all of the 3% is left to the chip's grid. The figure leaves out the chip's
+TopMetal2 grid and its bumps. Four instances draw CHIP_14 mW on the
+workload. Release 1.3's power at the slow corner and on the ratio4096 run
+(section 8) was not measured again for release 1.4, whose two spare cells
+and eight nets change it by well under 1%.
 
 5 Views
 =======
@@ -142,17 +144,17 @@ The corners of the models and parasitics are listed below. Each model is
 written in a layout tool session of its own and timed on the SPEF of its
 own corner, with only that corner's libraries loaded, since with several
 corners loaded a model would take the slow corner's clock-to-output and
-hide hold misses at the top. In release 1.3's views, chain_out_valid
-follows sample_clk by 1.50 ns in the fast model and 3.49 ns in the slow
-one, at the first point of their tables. The kit characterizes its SRAMs for the fast corner at -55 C, so the
+hide hold misses at the top. In release 1.4's views, chain_out_valid
+follows sample_clk by VALID_FAST ns in the fast model and VALID_SLOW ns in the
+slow one, at the first point of their tables. The kit characterizes its SRAMs for the fast corner at -55 C, so the
 SRAM arcs of the fast model are at -55 C while its cells are at -40 C.
 
 =======  ======  ===========  ========================  ===============
 Corner   Supply  Temperature  Interconnect              SRAM view
 =======  ======  ===========  ========================  ===============
-slow     1.08 V  125 C        maximum RC (R, C x 1.11)  slow_1p08V_125C
+slow     1.08 V  125 C        nominal R, C x 1.12       slow_1p08V_125C
 typical  1.20 V  25 C         nominal RC                typ_1p20V_25C
-fast     1.32 V  -40 C        minimum RC (R, C x 0.89)  fast_1p32V_m55C
+fast     1.32 V  -40 C        nominal R, C x 0.88       fast_1p32V_m55C
 =======  ======  ===========  ========================  ===============
 
 The models are written from the functional mode's constraints without the
@@ -175,6 +177,7 @@ DRC runs the kit's main rules at every release. The kit's extra rule sets
 ran on release 1.1's GDS in part, five of the six parts of their earlier
 split with no error (run 10), and on the GDS of releases 1.2 and 1.3 all
 862 rules of the main and extra sets ran with no marker (runs 15 and 19).
+EXTRA_14
 
 5.1 Pin order
 -------------
@@ -343,7 +346,9 @@ order, and draws less power (specification, section 17). For the chip it
 changes the items below and nothing else.
 
 * Power: the CIC datapath follows the ratio in slices, the MAC lanes'
-  idle accumulators see a held operand, 28 clock gates stop rarely loading
+  idle accumulators see a zero operand (each accumulator's addend is the
+  product ANDed with that accumulator's load enable, so it is zero while
+  the accumulator holds), 28 clock gates stop rarely loading
   register groups, and the clock leaves are sized down where their sinks
   arrive early. The register map, the STATUS bits and every timing budget
   of the interface specification are release 1.2's.
@@ -420,5 +425,6 @@ with no marker, so no marker is listed for either release. The block carries
 no metal fill, as in every release: fill and the kit's density rules are
 left to the chip (section 5).
 
-The chip takes release 1.3. Release 1.2 stays buildable by ``make
+Release 1.4 (section 9) replaces release 1.3 for the chip. Release 1.3 is
+built by the main sources, and release 1.2 stays buildable by ``make
 rebuild-1.2``.

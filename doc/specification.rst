@@ -62,6 +62,13 @@ cycle are sample ``n = 0``, every later cycle adds one to ``n``, and the NCO,
 CIC, FIR, history and point state all start from zero. Before the restart the
 datapath is at rest and produces nothing.
 
+The trigger delay runs whether the receiver is armed or not, and ARM only
+qualifies the delayed trigger. A trigger that is high in cycle ``c``
+restarts the datapath if the write of ARM = 1 is performed at the edge that
+ends cycle ``c + 1 + GATE_DELAY`` or earlier, even if the trigger arrived
+before that write. If the write is performed later, that trigger is lost and
+the next delayed trigger restarts the datapath.
+
 The gate passes a sample or replaces both words by zero.
 
 * Continuous mode (CONTROL.WINDOWED = 0): the gate is open from ``n = 0`` on.
@@ -1110,6 +1117,15 @@ clock check                 ``make check_clocks``           insertion delay, ske
                                                             corner and mode
 reset report                ``make report-resets``          recovery and removal slack, depth and spread
                                                             of both reset trees (section 13.2)
+ECO checks                  ``make RELEASE=1.4 eco-fails``  release 1.4's patched DEF against release
+                                                            1.3's, byte for byte outside the touched
+                                                            nets, each check failing on a damaged input
+                                                            (section 18.3)
+mask list                   ``make RELEASE=1.4 mask-list``  no base layer differs between the GDS of
+                                                            releases 1.3 and 1.4 (section 18.4)
+endpoint trace              ``make RELEASE=1.4              every endpoint that moved by more than 5 ps
+                            endpoint-trace``                outside the touched cones traced to a coupled
+                                                            net (section 18.4)
 ==========================  ==============================  ==============================================
 
 15.1 Clipping runs
@@ -1479,3 +1495,109 @@ failed one SRAM clock pin's slew. The flow was changed at the causes
 Setup at the slow corner is then +0.529 ns and hold at the fast corner
 +0.064 ns, against release 1.2's +0.471 and +0.057 ns.
 
+18 Release 1.4
+==============
+
+Release 1.4 fixes errata 2 and 3 of release 1.3 by a metal-only ECO on
+release 1.3's final layout, whose base masks are made. Every cell, its
+master, place and orientation, the fill and the power grid stay as they
+are, and so do the clock tree, the outline, the pins and every net that the
+fix does not touch. Two spare mux2 cells of group 10 and five existing nets
+are rewired. Main's RTL, testbench and cases stay release 1.3's. Release
+1.4's change to them is the patch in eco/, which make applies to a copy
+under build/, as for release 1.1.
+
+18.1 Errata of release 1.3
+--------------------------
+
+Both are faults of the specification that release 1.3 implements as
+written, and no bench run of release 1.3 reaches them. Release 1.4 fixes
+both, and its bench has a case for each that fails on release 1.3's RTL.
+
+Erratum 2, DROPPED hides a drop. Release 1.3 lets a clearing write of
+STATUS.DROPPED win over a drop at the same edge, so the host is told that
+nothing new was lost. Release 1.4 lets the set win, as for the clipping
+bits, so the next state is ``drop_event | (dropped & ~clear)``. ABORT_COUNT
+and DROP_COUNT keep the clearing write's win. The failing case is the drops
+run's probe at the edge of a drop: on release 1.3 it reads STATUS 0x01002300
+after a clear of DROPPED there, with DROPPED expected 1.
+
+Erratum 3, a FIR2_LENGTH change leaves the banks laid out for the old
+length. The generator reads L2 when it starts, and release 1.3 starts it
+only on PULSE_PERIOD and PULSE_DUTY writes. A host that disarms, writes a
+new FIR2_LENGTH and arms again is accepted, and every pass reads the old
+bank with the new L2, with no status bit, until a pulse-parameter write.
+Release 1.4 makes every taken FIR2_LENGTH write a pulse-parameter write,
+whatever value it holds, with the outcomes of section 4 and of the
+interface specification's section 4. The failing cases on release 1.3 are
+the swap run's change from 64 to 32 (``length_32``) and back to 64
+(``length_back``), where no bank becomes pending within 16,450 cycles, the
+registers run's refused regeneration (FIR2_LENGTH = 64, PULSE_PERIOD =
+0x2800 and PULSE_DUTY = 128 give 40 taps, then FIR2_LENGTH = 32 must raise
+GENERATOR_REFUSED), and its rewrite of the value held while a bank is
+pending, which must cancel that bank and start the generator. A restart
+only on a changed value would need an 8-bit compare, more than a spare
+group holds.
+
+18.2 Logic change
+-----------------
+
+Both fixes OR one signal into a register's next state, and a mux2 spare
+whose select and A1 input take that signal gives ``S ? 1 : A0``. The cells
+and nets are listed below (flow/eco_edits.tcl).
+
+==================================  ===================  ==================================
+Register                            Spare                A0, and S with A1
+==================================  ===================  ==================================
+registers.dropped                   spare_10_mux2_1_0    release 1.3's next state, the drop
+                                                         event from the result buffer
+registers.pulse_write               spare_10_mux2_1_1    release 1.3's period and duty write
+                                                         decode, the FIR2_LENGTH load enable
+==================================  ===================  ==================================
+
+Before any layout work the patched RTL was synthesized with release 1.3's
+synthesis script and compared with release 1.3's netlist by sign-off's
+equivalence check (``make RELEASE=1.4 equivalence-synth``). Synthesis
+rebuilt the whole block and changed the mix of about 40 cell kinds, yet the
+check proved every register's next state but those of registers.dropped
+and registers.pulse_write, which differ as intended, with no point left
+undecided. The edit list applied to release 1.3's routed netlist was then
+proved equal to the patched RTL's netlist by the same check (19,617
+registers), so release 1.1's case of restructured multipliers does not
+arise.
+
+18.3 ECO stage
+--------------
+
+The stage (doc/metal_eco.rst) starts only from release 1.3's final DEF with
+the SHA-256 of run 18 (be293b14...). It holds every net as special wiring,
+routes the eight touched nets alone, with antennas cured by layer jumps
+and no diode, and splices their wiring into a copy of the start. Every
+other byte of the DEF is the start's. The touched nets are the five
+existing nets that gain or lose a pin, the two tie nets that the spares
+leave and the two new nets. They add 1,860 um of wire, most of it on Metal4
+and Metal5, since the spares stand 250 to 440 um from the register file's
+status and pulse-write logic. TopVia1 and the layers above are unchanged.
+
+18.4 Sign-off and checks
+------------------------
+
+signoff/kinross_1_4.toml includes the locked limits unchanged. Its frozen
+item compares the final layout with release 1.3's final DEF and keeps the
+base layers, the netlist (except the two spares and the two registers
+whose D pins they drive), ports, pins, pin order, outline and clock tree,
+and the layers TopMetal1, TopVia1, TopMetal2 and TopVia2. Its goals keep
+power at 125 mW at most, no cell added or moved, and exactly the eight
+touched nets rerouted, since every touched net changes and no other may.
+
+The mask list (``make RELEASE=1.4 mask-list``) is a layer-by-layer XOR of
+both releases' GDS, and fails on any base layer or held layer that differs.
+It was seen to fail on a copy of release 1.4's GDS with one cell moved by
+one site.
+
+Timing away from the touched cones moves by coupling alone. The endpoint
+report sets both releases' slack of every endpoint side by side at the slow
+and fast corners in both modes, and the trace finds, for every endpoint
+that moved by more than 5 ps outside the fan-out of the touched nets, a net
+on its paths, or on a side input of a path cell, whose capacitance changed
+by coupling to the new or removed wiring.
