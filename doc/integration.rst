@@ -145,7 +145,7 @@ written in a layout tool session of its own and timed on the SPEF of its
 own corner, with only that corner's libraries loaded, since with several
 corners loaded a model would take the slow corner's clock-to-output and
 hide hold misses at the top. In release 1.4's views, chain_out_valid
-follows sample_clk by VALID_FAST ns in the fast model and VALID_SLOW ns in the
+follows sample_clk by 1.50 ns in the fast model and 3.49 ns in the
 slow one, at the first point of their tables. The kit characterizes its SRAMs for the fast corner at -55 C, so the
 SRAM arcs of the fast model are at -55 C while its cells are at -40 C.
 
@@ -428,3 +428,79 @@ left to the chip (section 5).
 Release 1.4 (section 9) replaces release 1.3 for the chip. Release 1.3 is
 built by the main sources, and release 1.2 stays buildable by ``make
 rebuild-1.2``.
+
+9 Release 1.4
+=============
+
+Release 1.4 is release 1.3 with errata 2 and 3 of the specification fixed
+(specification, section 18.1), made as a metal-only ECO on release 1.3's
+final layout. For the chip it changes the items below and nothing else.
+
+* A clearing write of STATUS.DROPPED at the edge of a new drop leaves
+  DROPPED set, so a clear never hides a drop that the host has not read.
+* A FIR2_LENGTH write that is taken (not while armed) starts the
+  coefficient generator at the new L2, whatever value it holds, and cancels
+  a pending bank and a requested swap. After such a write the host strobes
+  only after BANK_PENDING rises, since points strobed before it read the
+  bank of the earlier L2 and their results are undefined. If
+  GENERATOR_REFUSED rises after a FIR2_LENGTH write, the active bank does
+  not fit L2, and the host writes pulse parameters that the generator
+  accepts before it strobes again.
+* The masks: release 1.3's base layers stand, and the layers that the mask
+  list below names are made again.
+
+The register map, the STATUS bits, every port, pin and timing budget and
+the views' pins are release 1.3's. ``make compare-views`` finds the LEF's
+size, its 303 pins and the 301 rows of the pin order equal to release
+1.0's, as for release 1.3.
+
+The mask list is the layer-by-layer XOR of both releases' GDS (``make
+RELEASE=1.4 mask-list``, run 21). The layers that differ are listed
+below. No base layer differs, and TopVia1, TopMetal1, TopVia2 and
+TopMetal2 do not differ.
+
+=======  ===========  ======  ==========
+Layer    GDS          Shapes  Area (um2)
+=======  ===========  ======  ==========
+Via1     19/0         27      0.370
+Metal2   10/0         180     9.675
+Via2     29/0         101     1.129
+Metal3   30/0         164     41.792
+Via3     49/0         32      1.155
+Metal4   50/0         193     305.039
+Via4     66/0         70      2.527
+Metal5   67/0         132     315.192
+=======  ===========  ======  ==========
+
+The chip therefore remakes the eight masks Via1 to Metal5. Metal1 does not
+differ, since the Metal1 enclosures of the removed and the new vias lie
+inside the cells' own Metal1 pins.
+No smaller set serves this ECO: the touched nets' old wiring, which must
+go, already spans Via1 to Metal5.
+
+Two of the 60 mux2 spares are used, both in group 10 (x 1,686 um,
+y 285 um), and every other spare cell stands as placed: 58 mux2, 120
+nand2, 120 nor2, 60 inv, 60 buf and 60 scan flops, in the 30 groups of
+doc/spare_cells.rst.
+
+Release 1.4's figures against release 1.3's, each from its release run
+(run 18 and run 21):
+
+=========================================  ===========  ===========
+Figure                                     Release 1.3  Release 1.4
+=========================================  ===========  ===========
+setup slack, func, slow corner (ns)        +0.529       SETUP_14
+hold slack, worst mode and corner (ns)     +0.064       HOLD_14
+power, workload, typical corner (mW)       115.36       POWER_14
+clock tree power, workload (mW)            15.42        CLOCK_14
+sample_clk insertion, slow corner (ns)     2.275-2.634  2.277-2.634
+sample_clk register mean, slow (ns)        2.569        2.569
+sample_clk skew over every sink, slow (ns) 0.359        0.357
+wire length (um)                           7,954,400    WIRE_14
+=========================================  ===========  ===========
+
+The models of release 1.4 differ from release 1.3's by at most 2.2 ps in
+any table value at the slow corner, 1.3 ps at the typical and 0.7 ps at the
+fast. The resets meet recovery and removal at every corner in both modes
+(``make report-resets``) with the slack of section 8, and the sample
+reset's tree spreads over 0.638 ns at the slow corner against 0.633 ns.
