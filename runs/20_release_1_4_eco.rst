@@ -22,9 +22,10 @@ checks before it starts.
    :width: 100%
 
 The picture shows the eight touched nets alone, over the area that holds
-them (x 1,480 to 2,100 um, y 260 to 770 um). The two spares sit at the
-bottom right of the area, the drop event enters from the east, and the
-FIR2_LENGTH load enable comes down from the top left.
+their pins with 40 um around it (about x 1,455 to 2,095 um and y 245 to
+795 um). The two spares sit at the bottom, left of the middle, the drop
+event comes in from its driver at the east, and the FIR2_LENGTH load enable
+comes down from the top left.
 
 2 Bench cases
 =============
