@@ -107,13 +107,17 @@ grid above it. Where a TopMetal2 line is wider than 5 um and runs beside
 another for over 50 um, the chip keeps 5 um between them (the kit's rule
 TM2.bR).
 
-Release 1.4 draws POWER_14 mW on the workload at the typical corner,
-CLOCK_14 mW of it in the clock tree and MACRO_14 mW in the SRAMs (run 21).
+Release 1.4 draws 114.64 mW on the workload at the typical corner,
+15.50 mW of it in the clock tree and 5.68 mW in the SRAMs (run 21).
 Fed ideally at its 225 VDD and 224 VSS pin shapes on TopMetal1, as
-sign-off takes a block's pins, its own static drop is IR_14, so nearly
+sign-off takes a block's pins, its own static drop is 0.441 mV (0.037% of 1.2 V), so nearly
 all of the 3% is left to the chip's grid. The figure leaves out the chip's
-TopMetal2 grid and its bumps. Four instances draw CHIP_14 mW on the
-workload. Release 1.3's power at the slow corner and on the ratio4096 run
+TopMetal2 grid and its bumps. Four instances draw 458.5 mW on the
+workload. Release 1.4 draws 0.72 mW less than release 1.3 because the
+workload's configuration writes FIR2_LENGTH, which in release 1.4 starts
+the generator again, so the run's bank swaps fall at other times and the
+coefficient SRAMs' reads divide otherwise between banks A and B (1.00 mW
+less in the four bank SRAMs, 0.08 mW more in the clock tree). Release 1.3's power at the slow corner and on the ratio4096 run
 (section 8) was not measured again for release 1.4, whose two spare cells
 and eight nets change it by well under 1%.
 
@@ -177,7 +181,8 @@ DRC runs the kit's main rules at every release. The kit's extra rule sets
 ran on release 1.1's GDS in part, five of the six parts of their earlier
 split with no error (run 10), and on the GDS of releases 1.2 and 1.3 all
 862 rules of the main and extra sets ran with no marker (runs 15 and 19).
-EXTRA_14
+They have not run on release 1.4's GDS, whose base layers are release 1.3's
+and whose metal layers differ only along the eight touched nets.
 
 5.1 Pin order
 -------------
@@ -489,14 +494,14 @@ Release 1.4's figures against release 1.3's, each from its release run
 =========================================  ===========  ===========
 Figure                                     Release 1.3  Release 1.4
 =========================================  ===========  ===========
-setup slack, func, slow corner (ns)        +0.529       SETUP_14
-hold slack, worst mode and corner (ns)     +0.064       HOLD_14
-power, workload, typical corner (mW)       115.36       POWER_14
-clock tree power, workload (mW)            15.42        CLOCK_14
+setup slack, func, slow corner (ns)        +0.529       +0.529
+hold slack, worst mode and corner (ns)     +0.064       +0.064
+power, workload, typical corner (mW)       115.36       114.64
+clock tree power, workload (mW)            15.42        15.50
 sample_clk insertion, slow corner (ns)     2.275-2.634  2.277-2.634
 sample_clk register mean, slow (ns)        2.569        2.569
 sample_clk skew over every sink, slow (ns) 0.359        0.357
-wire length (um)                           7,954,400    WIRE_14
+wire length (um)                           7,954,400    7,956,250
 =========================================  ===========  ===========
 
 The models of release 1.4 differ from release 1.3's by at most 2.2 ps in

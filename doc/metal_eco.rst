@@ -196,6 +196,9 @@ netlist check                       8.1
 
 The spares of group 10 lie 250 um and 440 um from the nets that they join,
 so release 1.4 adds 1,860 um of wire on balance, most of it on Metal4 and
-Metal5. The ECO stage does not time the result. A net that only gains
-pins loses its wiring like any other, as the edit lists are written now.
-Touched nets with a port are untried.
+Metal5. The ECO stage does not time the result: sign-off does, and ``make
+RELEASE=1.4 endpoint-compare`` and ``endpoint-trace`` set both releases'
+endpoints side by side and trace every move beyond 5 ps outside the
+touched cones to coupling (run 20). A net that only gains pins loses its
+wiring like any other, as the edit lists are written now. Touched nets with
+a port are untried.

@@ -186,7 +186,31 @@ for which runs/signoff.csv held no row yet:
 A second whole run with ``--record`` wrote release 1.4's row and passed
 every check (section 7).
 
-RECORD_RUN
+.. code-block:: text
+
+   PASS  lock, design 14 of 14, size, structure, placement, bench 16 of 16,
+         grid, antenna, coverage, crossings, equiv 6 of 6, electrical 19 of 19,
+         parasitics, slack 42 of 42, corners 12 of 12, frozen 12 of 12, macros
+         11 of 11, exceptions, constrained 19 of 19, clocks 16 of 16, sdc 21 of
+         21, power, drc 3 of 3, lvs 11 of 11, gatesim 24 of 24, routing, rtl
+         7 of 7, mutants, ir, goals 11 of 11
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kinross-1.4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   figures: setup_slack_ns=0.528948 hold_slack_ns=0.064176 power_mw=114.64
+            cell_area_um2=2.8856e+06 wire_length_um=7.9563e+06 nets_rerouted=8
+   setup/func/slow   0.52895 ns, lane_block[3].lane.sample[15] to partial_high[28]
+   hold/shift/fast   0.064176 ns, scan_in[13] to back.pacer.entry_block[2].value[76]
+   ir                0.441 mV (0.037%)
+   mutants           93.333% (28 of 30), control 95% (19 of 20)
+
+The run took 49 minutes on eight jobs, beside release 1.4's own checks.
+Power is 0.72 mW below release 1.3's 115.36 mW. The workload's
+configuration writes FIR2_LENGTH, which in release 1.4 starts the generator
+again, so the run's bank swaps fall at other times: the four bank SRAMs
+draw 1.00 mW less (banks B 1.29 to 0.60 mW each, banks A 0.004 to 0.19 mW
+each), and the clock tree 0.08 mW more, by sign-off's power report of each
+release.
 
 7 Own checks
 ============

@@ -206,3 +206,22 @@ written, which that commit holds in their final form.
      - as run 18
      - 0 (862 rules)
      - 2,885,558
+   * - 20
+     - 6aa0894 to COMMIT_20
+     - release 1.4, metal-only ECO on release 1.3's final layout (8 nets
+       rerouted, no cell added or moved); whole sign-off runs
+     - +0.529 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 2,885,558
+   * - 21
+     - COMMIT_21
+     - releases 1.3 and 1.4, release run from a clean checkout
+     - SETUP_21
+     - 0
+     - HOLD_21
+     - 0
+     - 0
+     - 2,885,558

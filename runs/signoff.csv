@@ -67,3 +67,20 @@ kinross-1.3,setup_slack_ns,0.528948
 kinross-1.3,synth_cells,164255
 kinross-1.3,timed_endpoints,83902
 kinross-1.3,wire_length_um,7.95439e+06
+kinross-1.4,bench_chain_pass_cycles,2
+kinross-1.4,bench_regeneration_cycles,1500
+kinross-1.4,bench_tap_products_per_thousand_cycles,16000
+kinross-1.4,bench_trigger_gate_cycles,3
+kinross-1.4,cell_area_um2,2.88556e+06
+kinross-1.4,core_area_um2,4.96175e+06
+kinross-1.4,die_area_um2,5.04639e+06
+kinross-1.4,excepted_endpoints,3430
+kinross-1.4,exceptions,14
+kinross-1.4,hold_slack_ns,0.064176
+kinross-1.4,max_delays_ns,48
+kinross-1.4,period_ns,8
+kinross-1.4,power_mw,114.636
+kinross-1.4,setup_slack_ns,0.528948
+kinross-1.4,synth_cells,164256
+kinross-1.4,timed_endpoints,83902
+kinross-1.4,wire_length_um,7.95625e+06
