@@ -1502,10 +1502,11 @@ Release 1.4 fixes errata 2 and 3 of release 1.3 by a metal-only ECO on
 release 1.3's final layout, whose base masks are made. Every cell, its
 master, place and orientation, the fill and the power grid stay as they
 are, and so do the clock tree, the outline, the pins and every net that the
-fix does not touch. Two spare mux2 cells of group 10 and five existing nets
-are rewired. Main's RTL, testbench and cases stay release 1.3's. Release
-1.4's change to them is the patch in eco/, which make applies to a copy
-under build/, as for release 1.1.
+fix does not touch. Two spare mux2 cells of group 10 are rewired onto four
+existing signal nets, and two new nets drive the registers' D pins. Main's
+RTL, testbench and cases stay release 1.3's. Release 1.4's change to them
+is the patch in eco/, which make applies to a copy under build/, as for
+release 1.1.
 
 18.1 Errata of release 1.3
 --------------------------
@@ -1573,11 +1574,13 @@ The stage (doc/metal_eco.rst) starts only from release 1.3's final DEF with
 the SHA-256 of run 18 (be293b14...). It holds every net as special wiring,
 routes the eight touched nets alone, with antennas cured by layer jumps
 and no diode, and splices their wiring into a copy of the start. Every
-other byte of the DEF is the start's. The touched nets are the five
-existing nets that gain or lose a pin, the two tie nets that the spares
-leave and the two new nets. They add 1,860 um of wire, most of it on Metal4
-and Metal5, since the spares stand 250 to 440 um from the register file's
-status and pulse-write logic. TopVia1 and the layers above are unchanged.
+other byte of the DEF is the start's. The touched nets are the four
+signal nets that gain or lose a pin, the two tie nets that the spares
+leave and the two new nets. On balance they gain 1,861 um of wire (2,691 um
+drawn, 829 um removed), most of it on Metal4 and Metal5, since the spares
+stand 250 to 440 um from the register file's status and pulse-write logic.
+The mask list names Via1 to Metal5 as changed. Metal1, TopVia1 and the
+layers above are unchanged.
 
 18.4 Sign-off and checks
 ------------------------
