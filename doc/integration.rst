@@ -479,9 +479,9 @@ Metal5   67/0         132     315.192
 
 The chip therefore remakes the eight masks Via1 to Metal5. Metal1 does not
 differ, since the Metal1 enclosures of the removed and the new vias lie
-inside the cells' own Metal1 pins.
-No smaller set serves this ECO: the touched nets' old wiring, which must
-go, already spans Via1 to Metal5.
+inside the cells' own Metal1 pins. With every touched net routed whole, no
+smaller set serves, because the touched nets' old wiring alone spans Via1
+to Metal5.
 
 Two of the 60 mux2 spares are used, both in group 10 (x 1,686 um,
 y 285 um), and every other spare cell stands as placed: 58 mux2, 120
