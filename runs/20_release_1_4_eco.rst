@@ -184,7 +184,23 @@ for which runs/signoff.csv held no row yet:
    SIGNOFF FAIL kinross-1.4 (not signed off): 30 passed; failed: record
 
 A second whole run with ``--record`` wrote release 1.4's row and passed
-every check (section 7).
+every check (below).
+
+Metal1 is not among the held layers, because the frozen item counts the
+Metal1 enclosures of the vias that the touched nets lose and gain. A copy
+of the configuration with Metal1 held (``--only frozen``, a folder of its
+own) failed on exactly those:
+
+.. code-block:: text
+
+   FAIL  frozen       12 of 13 items passed, 222 s
+         fail layer/Metal1: 7 changes: _029774_ (Via1_YY new at 1531.68 537.78),
+              _029775_ (Via1_YY gone from 1662.72 330.96), _060557_ (Via1_XY new
+              at 1524.97 727.86), eco_dropped_next (Via1_XY new at 1534.09
+              542.64), eco_pulse_write_next (Via1_XY new at 1662.86 330.96) and 2 more
+
+The GDS XOR finds Metal1 unchanged all the same, since each of these
+enclosures lies inside a cell's Metal1 pin.
 
 .. code-block:: text
 

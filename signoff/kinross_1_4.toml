@@ -24,7 +24,9 @@ gds   = "build/kinross_1_4/6_final.gds"
 # layout, whose base masks are made. The netlist keeps every cell and
 # connection but those of the two spare cells that the ECO uses and of the
 # two registers whose inputs they drive. The layers listed hold the power
-# grid's top straps and every layer above the signal routing.
+# grid's top straps and every layer above the signal routing. Metal1 is
+# left out, because the Via1 cuts of the touched nets carry Metal1
+# enclosures, which move with the cuts.
 [frozen]
 start  = "build/kinross_1_3/6_final.def"
 keep   = ["base_layers", "netlist", "ports", "pins", "pin_order", "outline", "clock_tree"]
