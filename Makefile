@@ -87,7 +87,7 @@ scan: $(BUILD_DIR)/6_final.odb
 # check and the proof of its routed netlist. The GDS and the picture are
 # left to the sign-off run.
 eco-test:
-	$(MAKE) RELEASE=1.4 check-route equivalence-routed
+	$(RELEASE_ENV) $(MAKE) RELEASE=1.4 check-route equivalence-routed
 
 # ============================================================================
 # Sign-off
@@ -113,10 +113,15 @@ OWN_CHECKS += equivalence-routed mask-list mask-list-fails
 signoff-release: export CHECK_LAYOUT = $(BUILD_DIR)/6_final.odb
 endif
 
+# A make exports the views' and the floorplan check's paths of its own
+# release, which a make of the other release would otherwise take from the
+# environment, so each release starts without them.
+RELEASE_ENV = env -u VIEWS_LAYOUT -u VIEWS_DIR -u VIEWS_WORK -u VIEWS_SDC -u CHECK_LAYOUT
+
 signoff:
 	@failed=""; \
-	$(MAKE) RELEASE=1.3 signoff-release || failed=" 1.3"; \
-	$(MAKE) RELEASE=1.4 signoff-release || failed="$$failed 1.4"; \
+	$(RELEASE_ENV) $(MAKE) RELEASE=1.3 signoff-release || failed=" 1.3"; \
+	$(RELEASE_ENV) $(MAKE) RELEASE=1.4 signoff-release || failed="$$failed 1.4"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in release$$failed"; exit 1; fi; \
 	echo "signoff: both releases passed the sign-off command and every own check"
 
