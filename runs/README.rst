@@ -207,7 +207,7 @@ written, which that commit holds in their final form.
      - 0 (862 rules)
      - 2,885,558
    * - 20
-     - 6aa0894 to COMMIT_20
+     - 6aa0894 to 7ada808
      - release 1.4, metal-only ECO on release 1.3's final layout (8 nets
        rerouted, no cell added or moved); whole sign-off runs
      - +0.529 (sign-off)
@@ -217,11 +217,13 @@ written, which that commit holds in their final form.
      - 0
      - 2,885,558
    * - 21
-     - COMMIT_21
-     - releases 1.3 and 1.4, release run from a clean checkout
-     - SETUP_21
+     - 7ada808
+     - releases 1.3 and 1.4, release run from a clean checkout (SIGNOFF
+       PASS for both; release 1.4's view and abutment checks passed after
+       the make file's fix, 4e2026f)
+     - +0.529
      - 0
-     - HOLD_21
+     - +0.064
      - 0
      - 0
      - 2,885,558
