@@ -29,19 +29,15 @@ CAPTURE_DELAY     = 3
 QUIET_NAN         = 0x7FC00000
 
 # Clipping status: STATUS bits, the delay D of the interface specification,
-# and the cycle in which each stage's output register first holds an output.
-# CIC output i is produced CIC_OUTPUT_LATENCY cycles after the capture of the
-# last word of its block. FIR outputs are produced a number of cycles after
-# the schedule model's completing job that lies within the given bounds,
-# because the schedule model is not cycle-exact.
+# and the edge that ends the cycle in which a CIC output register first
+# holds output i, counted from the capture of the last word of its block.
+# FIR outputs are produced in the cycles that schedule.output_cycles gives.
 CIC_CLIPPED        = 5
 FIR1_CLIPPED       = 6
 FIR2_CLIPPED       = 7
 CLIP_STAGES        = ("cic", "fir1", "fir2")
 CLIP_DELAY         = 3
 CIC_OUTPUT_LATENCY = 26
-FIR1_OUTPUT_BOUNDS = (28, 38)
-FIR2_OUTPUT_BOUNDS = (35, 43)
 
 CORDIC_START      = 79590
 CORDIC_LIMIT      = 131071
@@ -428,13 +424,17 @@ class Receiver:
         return restart + self._pass_starts[number] + self.pass_offset
 
     def run(self, adc_reference, adc_test, trigger_cycles, strobe_cycles, banks=(),
-            initial_bank=None):
+            initial_bank=None, arm_cycle=None):
         """Return y2, points and aborts for one run of the bench.
 
         banks holds (coefficients, pending_from_cycle) or
         (coefficients, pending_from_cycle, cancel_cycle) events in order.
         initial_bank holds the coefficients of the active bank before the
-        first swap, or None when that bank is undefined.
+        first swap, or None when that bank is undefined. arm_cycle is the
+        first cycle in which ARM reads 1, when the write of ARM = 1 falls
+        inside the run. A delayed trigger counts when ARM is 1 in the cycle
+        before the capture of its words, wherever the trigger arrived, and
+        one that acts earlier is lost.
         """
         config = self.config
         ratio_value = config["cic_ratio"]
@@ -445,7 +445,8 @@ class Receiver:
                   "points": [], "aborts": 0, "swaps": [], "refused": self.refused(),
                   "clipped": {stage: [] for stage in CLIP_STAGES}}
 
-        triggers = [cycle for cycle in self.delayed_triggers(trigger_cycles) if cycle < cycles]
+        triggers = [cycle for cycle in self.delayed_triggers(trigger_cycles)
+                    if cycle < cycles and (arm_cycle is None or cycle - 1 >= arm_cycle)]
         if result["refused"] or not triggers:
             return result
         restart = triggers[0]
@@ -599,15 +600,16 @@ class Receiver:
 
         A STATUS read performed at the edge that ends bench cycle c - 1, in
         the bench's count of edges, sees the event for every c from last on
-        and never before first. certain is False for a FIR2 output of an
-        undefined bank, which may or may not clip.
+        and never before first. Every event is exact, so first equals last.
+        certain is False for a FIR2 output of an undefined bank, which may
+        or may not clip.
         """
         restart = result["restart_cycle"]
         if restart is None:
             return []
         ratio_value = self.config["cic_ratio"]
         clipped = result["clipped"]
-        fir1_cycles, fir2_cycles = schedule.completion_cycles(
+        fir1_cycles, fir2_cycles = schedule.output_cycles(
             ratio_value, self.config["fir2_length"], self.lanes,
             len(clipped["fir1"]), len(clipped["fir2"]))
         events = []
@@ -615,12 +617,12 @@ class Receiver:
             if flag:
                 cycle = restart + index * ratio_value + ratio_value - 1 + CIC_OUTPUT_LATENCY + CLIP_DELAY
                 events.append((CIC_CLIPPED, cycle, cycle, True))
-        for bit, flags, cycles, bounds in ((FIR1_CLIPPED, clipped["fir1"], fir1_cycles, FIR1_OUTPUT_BOUNDS),
-                                           (FIR2_CLIPPED, clipped["fir2"], fir2_cycles, FIR2_OUTPUT_BOUNDS)):
-            for flag, cycle in zip(flags, cycles):
+        for bit, flags, cycles in ((FIR1_CLIPPED, clipped["fir1"], fir1_cycles),
+                                   (FIR2_CLIPPED, clipped["fir2"], fir2_cycles)):
+            for flag, produced in zip(flags, cycles):
                 if flag is not False:
-                    base = restart + cycle + self.pass_offset + CLIP_DELAY
-                    events.append((bit, base + bounds[0], base + bounds[1], flag is True))
+                    cycle = restart + produced + 1 + CLIP_DELAY
+                    events.append((bit, cycle, cycle, flag is True))
         return sorted(events, key=lambda event: (event[1], event[0]))
 
 
@@ -666,3 +668,128 @@ class ClipStatus:
                 value |= 1 << bit
                 break
         return value
+
+
+class DropStatus:
+    """STATUS.DROPPED as the host reads it.
+
+    Edges are counted as the testbench counts them. A drop sets the bit at
+    the edge at which its result is dropped, and a read performed at edge e
+    sees the sets and clears of edges before e. A clear performed at edge w
+    makes the bit read 0 from edge w + 1, except that a drop at edge w
+    itself wins, as for the clipping bits.
+    """
+
+    def __init__(self):
+        self.drops = []
+        self.clears = []
+
+    def drop(self, edge):
+        self.drops.append(edge)
+
+    def clear(self, edge):
+        self.clears.append(edge)
+
+    def read(self, edge):
+        last = max((drop for drop in self.drops if drop < edge), default=None)
+        if last is None:
+            return 0
+        return 0 if any(last < clear < edge for clear in self.clears) else 1
+
+
+class EventCounter:
+    """ABORT_COUNT or DROP_COUNT as the host reads it.
+
+    Each event adds one at its edge, up to 0xFFFF. A write performed at
+    edge w clears the counter, and an event at edge w itself is lost, so a
+    clearing write always wins. A read performed at edge e returns the
+    count before the events of edge e.
+    """
+
+    LIMIT = 0xFFFF
+
+    def __init__(self):
+        self.events = []
+        self.clears = []
+
+    def event(self, edge, count=1):
+        self.events.append((edge, count))
+
+    def clear(self, edge):
+        self.clears.append(edge)
+
+    def read(self, edge):
+        cleared = max((clear for clear in self.clears if clear < edge), default=None)
+        total = sum(count for event, count in self.events
+                    if event < edge and (cleared is None or event > cleared))
+        return min(total, self.LIMIT)
+
+
+class CoefficientBanks:
+    """Generator and banks under register writes, finished jobs and swaps.
+
+    A write of PULSE_PERIOD or PULSE_DUTY, or a write of FIR2_LENGTH that
+    is taken (not while armed) whatever value it holds, cancels the pending
+    bank and restarts the generator, which takes L2 when it starts. When the
+    job ends the bank is pending, laid out for that L2, or the generator
+    refuses. A swap makes the pending bank active.
+    """
+
+    def __init__(self, period=0x0800, duty=128, length=64):
+        self.period = period
+        self.duty = duty
+        self.length = length
+        self.armed = False
+        self.busy = False
+        self.refused = False
+        self.pending = None
+        self.pending_length = None
+        self.active = None
+        self.active_length = None
+        self._job_length = None
+
+    def write(self, name, value):
+        """A register write; returns True when it restarts the generator."""
+        if name == "fir2_length":
+            if self.armed:
+                return False
+            self.length = value
+        elif name == "pulse_period":
+            self.period = value
+        elif name == "pulse_duty":
+            self.duty = value
+        else:
+            return False
+        self.pending = None
+        self.pending_length = None
+        self.refused = False
+        self.busy = True
+        self._job_length = self.length
+        return True
+
+    def arm(self, armed):
+        self.armed = bool(armed)
+
+    def finish(self):
+        """The generator ends its job and returns the pending coefficients, or None."""
+        if not self.busy:
+            return self.pending
+        self.busy = False
+        coefficients = generate_coefficients(self.period, self.duty, self._job_length)
+        self.refused = coefficients is None
+        self.pending = coefficients
+        self.pending_length = None if coefficients is None else self._job_length
+        return coefficients
+
+    def swap(self):
+        """A pass takes the pending bank; returns False when none is pending."""
+        if self.pending is None:
+            return False
+        self.active, self.active_length = self.pending, self.pending_length
+        self.pending = None
+        self.pending_length = None
+        return True
+
+    def active_fits(self):
+        """True when the active bank is laid out for the current L2."""
+        return self.active is not None and self.active_length == self.length

@@ -154,35 +154,138 @@ def pass_starts(ratio, length, lanes, count, **latencies):
     return starts
 
 
-def completion_cycles(ratio, length, lanes, fir1_count, fir2_count, **latencies):
-    """Return the cycles of the jobs that complete y1[0..] and y2[0..].
+# --------------------------------------------------------------------------
+# Output cycles of the lanes
+# --------------------------------------------------------------------------
 
-    A FIR1 output completes with its tap-0 job and a FIR2 output with its
-    group's last stream step. Outputs beyond the simulated passes repeat
-    those of the settled schedule, one pass period (2G FIR1 and G FIR2
-    outputs) later each period.
+# Cycles after the restart: x[i] is produced in cycle iR + R + CIC_VALID_DELAY,
+# the sequencer leaves its clear in cycle CLEAR_CYCLES, and a group holds a
+# FIR1 or FIR2 output FIR1_DONE_DELAY cycles after the job with tap 0 or
+# FIR2_DONE_DELAY cycles after its last stream step.
+CIC_VALID_DELAY = 24
+CLEAR_CYCLES    = 3
+FIR1_DONE_DELAY = 7
+FIR2_DONE_DELAY = 9
+
+
+def _steady(cycles, stride, period):
+    """True when the last three strides of cycles repeat at the period."""
+    if len(cycles) < 4 * stride:
+        return False
+    tail = cycles[-3 * stride:]
+    return all(later - earlier == period for earlier, later in zip(tail, tail[stride:]))
+
+
+def output_cycles(ratio, length, lanes, fir1_count, fir2_count, passes=48):
+    """Return the cycles in which each FIR1 and FIR2 output is produced.
+
+    Cycle 0 captures sample 0, and an output is produced in the cycle in
+    which its group's fir1_done or fir2_done is high. The sequencer is
+    stepped as the RTL clocks it for `passes` passes, and later outputs
+    repeat the settled schedule one pass period later each period.
     """
     groups = lanes // 4
-    period = ratio * lanes
-    passes = min(48, fir2_count // groups + 2)
-    result = simulate(ratio, length, lanes, blocks=max(passes, 10), **latencies)
-    fir1 = result["fir1_completions"]
-    fir2 = result["fir2_completions"]
-    fir1_known = max(fir1)
-    fir2_known = max(fir2)
+    stride = 2 * groups
+    period = 4 * groups * ratio
+    last_step = length + stride - 3
+    first_valid = ratio + CIC_VALID_DELAY
 
-    def extended(known, last, step, count):
-        cycles = []
-        for index in range(count):
-            if index in known and index <= last - 2 * step:
-                cycles.append(known[index])
+    fir1 = []
+    fir2 = []
+    pending_done = {}
+    state = "idle"
+    step = 0
+    next_pass = False
+    pass_number = -1
+    ready = [False] * groups
+    write_group = 0
+    words_ahead = 1 - stride
+    backlog = [0] * groups
+    job = [0] * groups
+    tap_offset = [2 * group for group in range(groups)]
+    window_delayed = [False] * groups
+    busy = [False] * groups
+
+    cycle = CLEAR_CYCLES
+    end = CLEAR_CYCLES + (passes + 1) * period + 4 * length + first_valid
+    while cycle < end and (len(fir1) < fir1_count or len(fir2) < fir2_count):
+        cic_valid = cycle >= first_valid and (cycle - first_valid) % ratio == 0
+        stepping = state == "step"
+        start = words_ahead >= 0 and (state == "idle" or (stepping and step == last_step))
+        write = not stepping and ready[write_group]
+
+        # Nothing moves until the next CIC output
+        if (state == "idle" and not start and not any(backlog) and not any(ready)
+                and not pending_done and not any(busy) and not any(window_delayed)):
+            following = max(first_valid, cycle)
+            following += (first_valid - following) % ratio
+            if following > cycle:
+                cycle = following
                 continue
-            base = last - 2 * step + 1 + (index - (last - 2 * step + 1)) % step
-            cycles.append(known[base] + period * ((index - base) // step))
-        return cycles
 
-    return (extended(fir1, fir1_known, 2 * groups, fir1_count),
-            extended(fir2, fir2_known, groups, fir2_count))
+        # FIR1 jobs and FIR2 windows
+        window = []
+        takes = []
+        for group in range(groups):
+            offset = step - 2 * group
+            window.append(stepping and 0 <= offset < length)
+            if stepping and offset == length - 1:
+                fir2.append(cycle + FIR2_DONE_DELAY)
+            take = not busy[group] and backlog[group] != 0
+            takes.append(take)
+            if take and tap_offset[group] == 0 and job[group] == 0:
+                fir1.append(cycle + FIR1_DONE_DELAY)
+                pending_done.setdefault(cycle + FIR1_DONE_DELAY, []).append(group)
+
+        # Pass pattern
+        if state == "idle":
+            if start:
+                state, next_pass = "tail", True
+        elif state == "step":
+            if step == last_step:
+                state, next_pass = "tail", start
+            elif length - 2 >= step >= stride - 2:
+                state = "pause"
+            step += 1
+        elif state == "pause":
+            state = "step"
+        elif next_pass:
+            state, step = "step", 0
+            pass_number += 1
+        else:
+            state = "idle"
+
+        # History writes and their count against the passes
+        for group in pending_done.pop(cycle, []):
+            ready[group] = True
+        if write:
+            ready[write_group] = False
+            write_group = (write_group + 1) % groups
+        words_ahead += int(write) - (stride if start else 0)
+
+        # Group backlogs
+        for group in range(groups):
+            finish = takes[group] and job[group] == 3
+            backlog[group] += int(cic_valid) - int(finish)
+            if takes[group]:
+                job[group] = (job[group] + 1) % 4
+            if finish:
+                tap_offset[group] = stride - 1 if tap_offset[group] == 0 else tap_offset[group] - 1
+        busy = window_delayed
+        window_delayed = window
+        cycle += 1
+
+    fir1.sort()
+    fir2.sort()
+    for cycles, count, step_outputs in ((fir1, fir1_count, stride), (fir2, fir2_count, groups)):
+        if len(cycles) >= count:
+            del cycles[count:]
+            continue
+        if not _steady(cycles, step_outputs, period):
+            raise ValueError("lane schedule has not settled to its pass period")
+        while len(cycles) < count:
+            cycles.append(cycles[-step_outputs] + period)
+    return fir1, fir2
 
 
 def main(arguments):

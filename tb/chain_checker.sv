@@ -31,6 +31,15 @@ module chain_checker
     logic [1:0]  own_id         = 2'd0;
     logic [31:0] random_state   = 32'h1F2E_3D4C;
 
+    // Directed words and stalls: chain_out_ready is low at the edges from
+    // hold_from to hold_to, and a word is offered for each edge in offers,
+    // whose acceptance edge goes to offers_taken
+    longint      hold_from      = -1;
+    longint      hold_to        = -1;
+    longint      offers [$];
+    longint      offers_taken [$];
+    bit          offer_on_input = 1'b0;
+
     // Scoreboard
     chain_word_t waiting [$];
     chain_word_t own_results [$];
@@ -159,8 +168,11 @@ module chain_checker
             if (valid && ready && output_is_own)
                 own_results.push_back('{chain_out_data, chain_out_tag, k});
 
-            if (accepted)
+            if (accepted) begin
                 waiting.push_back('{chain_in_data, chain_in_tag, k});
+                if (offer_on_input)
+                    offers_taken.push_back(k);
+            end
 
             previous_valid = valid;
             previous_ready = ready;
@@ -179,10 +191,16 @@ module chain_checker
     // ------------------------------------------------------------------------
 
     task automatic drive(bit accepted);
+        longint next_edge;
         #(drive_delay);
+        next_edge = sample_cycle + 1;
 
         if (!chain_in_valid || accepted) begin
-            chain_in_valid = source_percent != 0 && random_below(100) < source_percent;
+            offer_on_input = offers.size() != 0 && offers[0] <= next_edge;
+            if (offer_on_input)
+                void'(offers.pop_front());
+            chain_in_valid = offer_on_input
+                             || (source_percent != 0 && random_below(100) < source_percent);
             random_state = xorshift32(random_state);
             if (chain_in_valid) begin
                 sequence_number++;
@@ -201,6 +219,8 @@ module chain_checker
             chain_out_ready = random_below(100) < ready_percent;
             ready_run = int'(random_below(ready_burst));
         end
+        if (next_edge >= hold_from && next_edge <= hold_to)
+            chain_out_ready = 1'b0;
     endtask
 
 endmodule

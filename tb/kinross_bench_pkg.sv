@@ -100,6 +100,7 @@ package kinross_bench_pkg;
     localparam logic [7:0] RECORD_RUN     = 8'h0E;
     localparam logic [7:0] RECORD_SAMPLE  = 8'h0F;
     localparam logic [7:0] RECORD_ACTION  = 8'h10;
+    localparam logic [7:0] RECORD_PROBE   = 8'h11;
 
     localparam int ADC_XORSHIFT       = 0;
     localparam int ADC_CYCLE_CODE     = 1;
@@ -114,6 +115,12 @@ package kinross_bench_pkg;
     localparam int MARK_DISARM       = 3;
     localparam int MARK_ABORTS       = 4;
     localparam int MARK_HORIZON      = 5;
+    localparam int MARK_ARM_EDGE     = 6;
+    localparam int MARK_PENDING      = 7;
+    localparam int MARK_PROBES       = 8;
+    localparam int MARK_STORM        = 9;
+    localparam int MARK_STORM_COUNT  = 10;
+    localparam int MARK_ARM_RUNNING  = 11;
 
     localparam int ACTION_READ         = 1;
     localparam int ACTION_CLEAR        = 2;
@@ -124,6 +131,11 @@ package kinross_bench_pkg;
     localparam logic [7:0] ACTION_CHECK       = 8'h40;
     localparam logic [7:0] ACTION_WRITE_FIRST = 8'h20;
     localparam logic [7:0] ACTION_STATE       = 8'h10;
+
+    localparam int PROBE_SEARCH        = 1;
+    localparam int PROBE_COUNT_READ    = 2;
+    localparam int PROBE_CLEAR_DROPPED = 3;
+    localparam int PROBE_CLEAR_COUNT   = 4;
 
     localparam int CASE_CAPACITY = 4096;
 

@@ -426,6 +426,7 @@ module kinross_tb;
     record_t  script [$];
     record_t  pulses [$];
     record_t  actions [$];
+    record_t  probes [$];
     record_t  resets [$];
     longint   marks [int];
     longint   point_cycles [$];
@@ -437,6 +438,8 @@ module kinross_tb;
     longint   result_cycles [$];
     longint   regeneration_cycles = -1;
     int       outputs_per_point = 1;
+    longint   pulse_ack = -1;
+    logic [31:0] arm_data = '0;
 
     // ========================================================================
     // Clipping status
@@ -658,6 +661,7 @@ module kinross_tb;
         point_cycles.delete();
         case_clips.delete();
         actions.delete();
+        probes.delete();
         table_samples.delete();
         for (int phase = 0; phase < 8; phase++) begin
             table_starts[phase].delete();
@@ -704,6 +708,7 @@ module kinross_tb;
                 end
                 RECORD_SAMPLE: table_samples[longint'(record[63:32])] = record[31:0];
                 RECORD_ACTION: actions.push_back(record);
+                RECORD_PROBE:  probes.push_back(record);
                 RECORD_END: begin
                     end_cycle    = longint'(record[31:0]);
                     quiet_cycles = longint'(record[63:32]);
@@ -717,10 +722,11 @@ module kinross_tb;
             bench_fail({path, " has no end record"});
     endtask
 
-    // Runs the configuration script, which ends by arming. The clipping bits
-    // are cleared first, so that each segment starts from known bits.
+    // Runs the configuration script, which ends by arming unless the case
+    // places the write of ARM = 1 inside the segment. The clipping bits are
+    // cleared first, so that each segment starts from known bits.
     task automatic configure_segment();
-        longint pulse_ack = -1;
+        pulse_ack = -1;
         write_register(STATUS, CLIP_BITS);
         foreach (script[index]) begin
             logic [7:0]  kind;
@@ -731,15 +737,20 @@ module kinross_tb;
             data    = script[index][31:0];
             case (kind)
                 RECORD_WRITE: begin
+                    // The script writes FIR2_LENGTH while disarmed, which
+                    // restarts the generator as a pulse-parameter write does
                     write_register(address, data);
-                    if (address == PULSE_PERIOD || address == PULSE_DUTY)
+                    if (address == PULSE_PERIOD || address == PULSE_DUTY || address == FIR2_LENGTH)
                         pulse_ack = master.ack_cycle;
                 end
                 RECORD_PENDING:
                     wait_bank_pending(pulse_ack, regeneration_cycles);
                 default: begin
-                    write_register(CONTROL, data);
-                    expect_status_bit(ARMED, 1'b1, {segment_name, ": arming"});
+                    arm_data = data;
+                    if (!marks.exists(MARK_ARM_EDGE)) begin
+                        write_register(CONTROL, data);
+                        expect_status_bit(ARMED, 1'b1, {segment_name, ": arming"});
+                    end
                 end
             endcase
         end
@@ -756,6 +767,35 @@ module kinross_tb;
         origin = cycle + 8;
         start_clip_events();
         segment_running = 1'b1;
+        if (marks.exists(MARK_ARM_EDGE))
+            arm_at_edge();
+        if (marks.exists(MARK_PENDING))
+            pending_before_strobes();
+    endtask
+
+    // The write of ARM = 1 is performed at an edge of the segment, after its
+    // stimulus has started, so that a trigger can arrive before it
+    task automatic arm_at_edge();
+        logic [31:0] status;
+        logic [31:0] ignored;
+        place_access(marks[MARK_ARM_EDGE], 1'b1, CONTROL, arm_data, ignored);
+        written[CONTROL] = arm_data;
+        read_status(status);
+        if (status[ARMED] !== 1'b1 || status[RUNNING] !== marks[MARK_ARM_RUNNING][0])
+            bench_fail($sformatf("%s: STATUS 0x%08h after ARM = 1 at cycle %0d, expected ARMED 1 and RUNNING %0d",
+                                 segment_name, status, marks[MARK_ARM_EDGE],
+                                 marks[MARK_ARM_RUNNING][0]));
+    endtask
+
+    // The bank that the segment's FIR2_LENGTH write regenerates must be
+    // pending before the first strobe, which the case places after the
+    // generator's limit
+    task automatic pending_before_strobes();
+        longint regeneration;
+        wait_bank_pending(pulse_ack, regeneration);
+        if (strobe_cycles.size() == 0 || master.ack_cycle - origin >= strobe_cycles[0])
+            bench_fail($sformatf("%s: bank pending only at cycle %0d, not before the first strobe",
+                                 segment_name, master.ack_cycle - origin));
     endtask
 
     // A read after the disarm compares the segment's clipping bits
@@ -1097,7 +1137,124 @@ module kinross_tb;
         expect_register(ABORT_COUNT, 32'h0000_FFFF, "ABORT_COUNT saturates");
         write_register(ABORT_COUNT, 0);
         expect_register(ABORT_COUNT, 0, "ABORT_COUNT cleared");
+
+        // The point in progress holds 1,001 outputs, so every strobe aborts it
+        run_abort_probes();
         write_register(CONTROL, 0);
+
+        run_length_writes();
+    endtask
+
+    // One strobe at cycle `strobe`, which aborts the point in progress, and
+    // an access of ABORT_COUNT placed at an offset from it
+    localparam int ABORT_SPAN   = 64;
+    localparam int ABORT_SETTLE = 120;
+
+    task automatic abort_probe(longint strobe, int offset, bit clear, output logic [31:0] value,
+                               output logic [31:0] settled);
+        fork
+            begin
+                while (cycle < strobe - 1)
+                    @(posedge sample_clk);
+                strobes_requested = 1;
+            end
+            place_access(strobe + offset, clear, ABORT_COUNT, 32'h0, value);
+        join
+        while (cycle < strobe + ABORT_SETTLE)
+            @(posedge sample_clk);
+        master.read(ABORT_COUNT, settled);
+    endtask
+
+    // The edge of an abort from its strobe, found by placed reads of
+    // ABORT_COUNT, then a read at that edge and one later, and a clearing
+    // write one edge before it and at it
+    task automatic run_abort_probes();
+        int          low = 0;
+        int          high = ABORT_SPAN;
+        logic [31:0] earlier;
+        logic [31:0] value;
+        logic [31:0] settled;
+        master.read(ABORT_COUNT, earlier);
+        while (high > low + 1) begin
+            abort_probe(cycle + 80, (low + high) / 2, 1'b0, value, settled);
+            if (settled !== earlier + 1 || (value !== earlier && value !== settled))
+                bench_fail($sformatf("abort search: ABORT_COUNT %0d at the probe and %0d after, %0d before",
+                                     value, settled, earlier));
+            if (value === settled)
+                high = (low + high) / 2;
+            else
+                low = (low + high) / 2;
+            earlier = settled;
+        end
+        $display("NOTE abort edge %0d cycles after its strobe", low);
+        for (int offset = 0; offset <= 1; offset++) begin
+            abort_probe(cycle + 80, low + offset, 1'b0, value, settled);
+            if (value !== earlier + 32'(offset) || settled !== earlier + 1)
+                bench_fail($sformatf("abort edge: ABORT_COUNT %0d read %0d edges after the abort, %0d before",
+                                     value, offset, earlier));
+            earlier = settled;
+        end
+        for (int offset = -1; offset <= 0; offset++) begin
+            abort_probe(cycle + 80, low + offset, 1'b1, value, settled);
+            if (settled !== 32'(offset == 0 ? 0 : 1))
+                bench_fail($sformatf("abort edge: ABORT_COUNT %0d after a clearing write %0d edges from the abort, expected %0d",
+                                     settled, offset, offset == 0 ? 0 : 1));
+            earlier = settled;
+        end
+    endtask
+
+    // A FIR2_LENGTH write that is taken restarts the generator at the new L2
+    // whatever value it holds, and one while armed is not taken
+    task automatic run_length_writes();
+        logic [31:0] status;
+        logic        active;
+        longint      start;
+
+        // A response of 40 taps, swapped in at L2 = 64, is refused at 32
+        restore_defaults();
+        write_register(PULSE_DUTY, 128);
+        write_register(PULSE_PERIOD, 32'h0000_2800);
+        wait_status_bit(BANK_PENDING, 1'b1, REGENERATION_LIMIT + 64, "40 taps at L2 = 64");
+        read_status(status);
+        active = status[ACTIVE_BANK];
+        write_register(CONTROL, 1);
+        triggers_requested = 1;
+        wait_status_bit(RUNNING, 1'b1, 200, "40 taps at L2 = 64, trigger");
+        strobes_requested = 1;
+        wait_status_bit(ACTIVE_BANK, !active, 4000, "40 taps at L2 = 64, swap");
+        write_register(CONTROL, 0);
+        write_register(FIR2_LENGTH, 32);
+        wait_status_bit(GENERATOR_BUSY, 1'b0, REGENERATION_LIMIT + 64, "FIR2_LENGTH 32 under 40 taps");
+        expect_status_bit(GENERATOR_REFUSED, 1'b1, "FIR2_LENGTH 32 under 40 taps");
+        start = cycle;
+        while (cycle < start + REGENERATION_LIMIT + 64) begin
+            read_status(status);
+            if (status[BANK_PENDING] !== 1'b0)
+                bench_fail($sformatf("FIR2_LENGTH 32 under 40 taps: STATUS 0x%08h shows a bank pending",
+                                     status));
+        end
+
+        // A write of the value held cancels the pending bank and regenerates it
+        write_register(FIR2_LENGTH, 64);
+        write_register(PULSE_PERIOD, 32'h0000_2800);
+        wait_status_bit(BANK_PENDING, 1'b1, REGENERATION_LIMIT + 64, "40 taps at L2 = 64 again");
+        write_register(FIR2_LENGTH, 64);
+        read_status(status);
+        if (status[BANK_PENDING] !== 1'b0 || status[GENERATOR_BUSY] !== 1'b1)
+            bench_fail($sformatf("FIR2_LENGTH written with the value held: STATUS 0x%08h, expected the bank cancelled and the generator busy",
+                                 status));
+        wait_status_bit(BANK_PENDING, 1'b1, REGENERATION_LIMIT + 64, "FIR2_LENGTH written with the value held");
+
+        // While armed the write is not taken and the bank stays pending
+        write_register(CONTROL, 1);
+        write_register(FIR2_LENGTH, 32);
+        read_status(status);
+        if (status[BANK_PENDING] !== 1'b1 || status[GENERATOR_BUSY] !== 1'b0)
+            bench_fail($sformatf("FIR2_LENGTH written while armed: STATUS 0x%08h, expected the bank still pending",
+                                 status));
+        expect_register(FIR2_LENGTH, 64, "FIR2_LENGTH written while armed");
+        write_register(CONTROL, 0);
+        restore_defaults();
     endtask
 
     // ========================================================================
@@ -1118,6 +1275,67 @@ module kinross_tb;
         drain_chain();
         if (chain.passed_words < 4000)
             bench_fail($sformatf("chain: only %0d pass-through words", chain.passed_words));
+
+        run_chain_merge();
+    endtask
+
+    // Own results timed with the chain idle, then a pass-through word taken
+    // with chain_out_ready low in the cycle in which an own result becomes
+    // ready, and one cycle before and after. The output is free in that
+    // cycle, or holds another pass-through word.
+    localparam int MERGE_TIMING = 2;
+
+    task automatic run_chain_merge();
+        chain_word_t word;
+        longint      spacing;
+        longint      taken [$];
+        chain.source_percent = 0;
+        chain.ready_percent = 100;
+        chain.ready_burst = 1;
+        load_case("chain_merge");
+        configure_segment();
+        start_segment();
+        spacing = strobe_cycles[1] - strobe_cycles[0];
+        for (int point = 0; point < point_cycles.size(); point++) begin
+            // The own result is taken at edge `idle` with the chain idle, so
+            // it becomes ready in the cycle that ends at edge idle - 1
+            longint ready_edge;
+            longint offer;
+            int     placement;
+            bit     occupied;
+            ready_edge = (point < MERGE_TIMING ? 0 : result_cycles[0] + point * spacing) - 1;
+            placement = (point - MERGE_TIMING) % 4 - 1;
+            occupied = point - MERGE_TIMING >= 4;
+            if (point >= MERGE_TIMING) begin
+                offer = ready_edge + placement;
+                chain.hold_from = offer - (occupied ? 6 : 2);
+                chain.hold_to = offer + 3;
+                chain.offers_taken.delete();
+                if (occupied)
+                    chain.offers.push_back(offer - 5);
+                chain.offers.push_back(offer);
+            end
+            next_own_result(end_cycle, point, word);
+            compare_result(point, 0, word);
+            if (point == 1 && word.cycle != result_cycles[0] + spacing)
+                bench_fail($sformatf("chain_merge: own results at cycles %0d and %0d, not %0d apart",
+                                     result_cycles[0], word.cycle, spacing));
+            if (point >= MERGE_TIMING) begin
+                if (chain.offers_taken.size() == 0
+                    || chain.offers_taken[chain.offers_taken.size() - 1] != offer)
+                    bench_fail($sformatf("chain_merge: point %0d: the pass-through word for edge %0d was taken at edge %0d",
+                                         point, offer, chain.offers_taken.size() == 0 ? -1
+                                         : chain.offers_taken[chain.offers_taken.size() - 1]));
+                if (word.cycle <= chain.hold_to)
+                    bench_fail($sformatf("chain_merge: point %0d: own result taken at edge %0d while chain_out_ready was low",
+                                         point, word.cycle));
+            end
+        end
+        chain.hold_from = -1;
+        chain.hold_to = -1;
+        expect_quiet(quiet_cycles);
+        finish_segment();
+        drain_chain();
     endtask
 
     // ========================================================================
@@ -1415,6 +1633,13 @@ module kinross_tb;
         // Same registers and active bank, so only ARM is written
         run_segment("rearm_after");
         drain_chain();
+
+        // A trigger that arrives before the write of ARM = 1 restarts the
+        // receiver when it acts in the first cycle in which ARM reads 1,
+        // and is lost when it acts one cycle earlier
+        run_segment("arm_span");
+        run_segment("arm_late");
+        drain_chain();
     endtask
 
     // ========================================================================
@@ -1538,34 +1763,147 @@ module kinross_tb;
         $display("NOTE swap boundary %0d cycles after the model's pass start", high);
         expect_quiet(quiet_cycles);
         finish_segment();
+
+        // A bank swapped in at L2 = 64, then FIR2_LENGTH written alone,
+        // to 32 and back to 64, each of which regenerates the bank
+        run_segment("length_64");
+        run_segment("length_32");
+        run_segment("length_back");
     endtask
 
     // ========================================================================
     // Run: full result buffer
     // ========================================================================
 
+    // A probe's drop is searched for over PROBE_SPAN edges from its strobe,
+    // and a read from PROBE_SETTLE edges on follows the drop
+    localparam int PROBE_SPAN   = 1024;
+    localparam int PROBE_SETTLE = 720;
+
+    // Each probe of the case drops one result. The search probes find the
+    // edge of the drop from their strobe by placed reads of DROP_COUNT, which
+    // return the count from before an event at their own edge, and the
+    // other probes place a read or a clear at an offset from that edge.
+    task automatic run_drop_probes(input logic [31:0] count_before, output logic [31:0] count_after);
+        int low = 0;
+        int high = PROBE_SPAN;
+        foreach (probes[index]) begin
+            longint      strobe;
+            int          kind;
+            int          offset;
+            int          expected;
+            longint      target;
+            logic [31:0] value;
+            logic [31:0] status;
+            string       what;
+            strobe   = longint'(probes[index][63:32]);
+            kind     = int'(probes[index][87:80]);
+            expected = int'(probes[index][79:64]);
+            offset   = int'(signed'(probes[index][31:0]));
+            target   = strobe + (kind == PROBE_SEARCH ? (low + high) / 2 : low + offset);
+            what     = $sformatf("drops: probe %0d, %0d edges from the drop at cycle %0d", index,
+                                 kind == PROBE_SEARCH ? (low + high) / 2 - low : offset, strobe + low);
+            case (kind)
+                PROBE_SEARCH, PROBE_COUNT_READ:
+                    place_access(target, 1'b0, DROP_COUNT, 32'h0, value);
+                PROBE_CLEAR_DROPPED:
+                    place_access(target, 1'b1, STATUS, 32'h0000_8000, value);
+                PROBE_CLEAR_COUNT:
+                    place_access(target, 1'b1, DROP_COUNT, 32'h0, value);
+                default:
+                    bench_fail($sformatf("drops: unknown probe 0x%024h", probes[index]));
+            endcase
+            wait_until_relative(strobe + PROBE_SETTLE);
+            if (kind == PROBE_CLEAR_DROPPED)
+                read_status(status);
+            master.read(DROP_COUNT, count_after);
+
+            case (kind)
+                PROBE_SEARCH: begin
+                    if (value === count_before + 1)
+                        high = (low + high) / 2;
+                    else if (value === count_before)
+                        low = (low + high) / 2;
+                    else
+                        bench_fail($sformatf("%s: DROP_COUNT %0d, before %0d", what, value, count_before));
+                end
+                PROBE_COUNT_READ:
+                    if (value !== count_before + 32'(expected))
+                        bench_fail($sformatf("%s: DROP_COUNT reads %0d, expected %0d", what, value,
+                                             count_before + 32'(expected)));
+                PROBE_CLEAR_DROPPED:
+                    if (status[DROPPED] !== expected[0])
+                        bench_fail($sformatf("%s: STATUS 0x%08h after a clear of DROPPED there, DROPPED expected %0d",
+                                             what, status, expected));
+                default: ;
+            endcase
+            if (kind == PROBE_CLEAR_COUNT) begin
+                if (count_after !== 32'(expected))
+                    bench_fail($sformatf("%s: DROP_COUNT %0d after a clearing write there, expected %0d",
+                                         what, count_after, expected));
+            end else if (count_after !== count_before + 1) begin
+                bench_fail($sformatf("%s: DROP_COUNT %0d after the probe, %0d before", what, count_after,
+                                     count_before));
+            end
+            count_before = count_after;
+        end
+        if (high != low + 1)
+            bench_fail("drops: the search of the drop edge did not end");
+        $display("NOTE drop edge %0d cycles after its strobe", low);
+    endtask
+
+    // Strobes one every 4R cycles from the bench, whose results all find the
+    // buffer full, take DROP_COUNT to its limit. A sample reset then empties
+    // the buffer, whose results the case does not hold.
+    task automatic run_drop_storm();
+        logic [31:0] value;
+        chain.ready_percent = 0;
+        for (longint index = 0; index < marks[MARK_STORM]; index++) begin
+            strobes_requested = 1;
+            wait_cycles(4 * longint'(written[CIC_RATIO]));
+        end
+        wait_cycles(2000);
+        master.read(DROP_COUNT, value);
+        if (value !== 32'(marks[MARK_STORM_COUNT]))
+            bench_fail($sformatf("drops: DROP_COUNT 0x%08h after %0d more results with the chain stalled, expected 0x%08h",
+                                 value, marks[MARK_STORM], marks[MARK_STORM_COUNT]));
+        pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+        segment_running = 1'b0;
+        wait_cycles(20);
+        expect_register(DROP_COUNT, 0, "sample reset clears DROP_COUNT");
+    endtask
+
     task automatic run_drops();
         chain_word_t word;
         logic [31:0] status;
+        logic [31:0] first_drops;
         logic [31:0] drops;
         int          delivered = 0;
+        int          first_phase;
         int          second_phase;
         longint      release_cycle;
 
         chain.ready_percent = 0;
         load_case("drops");
+        first_phase = int'(marks[MARK_PROBES]);
         second_phase = int'(marks[MARK_SECOND_PHASE]);
         release_cycle = marks[MARK_RELEASE];
+        if (probes.size() == 0)
+            bench_fail("drops: no probes in the case");
         configure_segment();
         start_segment();
 
         // Stalled until every first-phase point has ended
-        wait_until_relative(release_cycle - 400);
-        master.read(DROP_COUNT, drops);
+        wait_until_relative(longint'(probes[0][63:32]) - 400);
+        master.read(DROP_COUNT, first_drops);
         read_status(status);
         if (status[DROPPED] !== 1'b1 || status[24:16] !== 9'd256)
             bench_fail($sformatf("drops: STATUS 0x%08h with the chain stalled, expected DROPPED and 256 results",
                                  status));
+
+        // Single drops, with reads and clears at their edges
+        run_drop_probes(first_drops, drops);
+
         wait_until_relative(release_cycle);
         chain.ready_percent = 100;
         wait_cycles(600);
@@ -1574,10 +1912,10 @@ module kinross_tb;
             compare_result(delivered, 0, word);
             delivered++;
         end
-        if (delivered < 256 || delivered > 258 || drops != second_phase - delivered)
+        if (delivered < 256 || delivered > 258 || first_drops != first_phase - delivered)
             bench_fail($sformatf("drops: %0d results delivered and DROP_COUNT %0d, of %0d",
-                                 delivered, drops, second_phase));
-        $display("NOTE %0d results held with the chain stalled, %0d dropped", delivered, drops);
+                                 delivered, first_drops, first_phase));
+        $display("NOTE %0d results held with the chain stalled, %0d dropped", delivered, first_drops);
         expect_register(DROP_COUNT, drops, "DROP_COUNT after the release");
         read_status(status);
         if (status[DROPPED] !== 1'b1 || status[24:16] !== 9'd0)
@@ -1604,7 +1942,8 @@ module kinross_tb;
         expect_quiet(quiet_cycles);
         expect_register(DROP_COUNT, 0, "no drops in the second phase");
         expect_status_bit(DROPPED, 1'b0, "no drops in the second phase");
-        finish_segment();
+
+        run_drop_storm();
     endtask
 
     // ========================================================================
@@ -1765,8 +2104,8 @@ module kinross_tb;
             "resets":         watchdog_cycles = 250_000;
             "traffic_resets": watchdog_cycles = 100_000;
             "strobes":        watchdog_cycles = 120_000;
-            "swap":           watchdog_cycles = 330_000;
-            "drops":          watchdog_cycles = 80_000;
+            "swap":           watchdog_cycles = 420_000;
+            "drops":          watchdog_cycles = 2_300_000;
             "ratio4096":      watchdog_cycles = 260_000;
             "long_point":     watchdog_cycles = 2_300_000;
             "rounding":       watchdog_cycles = 140_000;

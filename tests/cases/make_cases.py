@@ -34,6 +34,7 @@ RECORD_CLIP     = 0x0D
 RECORD_RUN      = 0x0E
 RECORD_SAMPLE   = 0x0F
 RECORD_ACTION   = 0x10
+RECORD_PROBE    = 0x11
 
 ADC_XORSHIFT       = 0
 ADC_CYCLE_CODE     = 1
@@ -48,6 +49,12 @@ MARK_SECOND_PHASE = 2
 MARK_DISARM       = 3
 MARK_ABORTS       = 4
 MARK_HORIZON      = 5
+MARK_ARM_EDGE     = 6
+MARK_PENDING      = 7
+MARK_PROBES       = 8
+MARK_STORM        = 9
+MARK_STORM_COUNT  = 10
+MARK_ARM_RUNNING  = 11
 
 ACTION_READ         = 1
 ACTION_CLEAR        = 2
@@ -58,6 +65,11 @@ ACTION_EXACT        = 0x80
 ACTION_CHECK        = 0x40
 ACTION_WRITE_FIRST  = 0x20
 ACTION_STATE        = 0x10
+
+PROBE_SEARCH        = 1
+PROBE_COUNT_READ    = 2
+PROBE_CLEAR_DROPPED = 3
+PROBE_CLEAR_COUNT   = 4
 
 CLIP_BITS = model.ClipStatus.ALL_BITS
 
@@ -159,13 +171,15 @@ def adc_arrays(mode, value, count, table=None):
 class Segment:
     """One armed stretch of a run, from configuration to its last result."""
 
-    def __init__(self, name, config, pulse=None, adc=(ADC_XORSHIFT, 1), kept_bank=None):
+    def __init__(self, name, config, pulse=None, adc=(ADC_XORSHIFT, 1), kept_bank=None,
+                 regenerated=None):
         self.name = name
         self.config = dict(model.REGISTER_DEFAULTS)
         self.config.update({"nco_frequency": NCO_DEFAULT, "fir1": FIR1_LOWPASS})
         self.config.update(config)
         self.pulse = pulse
         self.kept_bank = kept_bank
+        self.regenerated = regenerated
         self.adc = adc
         self.triggers = [TRIGGER_CYCLE]
         self.strobes = []
@@ -179,6 +193,9 @@ class Segment:
         self.actions = []
         self.initial_bank = None
         self.clip_records = []
+        self.arm_edge = None
+        self.follows_bank = True
+        self.probes = []
 
     @property
     def ratio(self):
@@ -186,7 +203,10 @@ class Segment:
 
     @property
     def restart(self):
-        return self.triggers[0] + DELAY + self.config["gate_delay"]
+        delay = DELAY + self.config["gate_delay"]
+        counted = [trigger + delay for trigger in sorted(self.triggers)
+                   if self.arm_edge is None or trigger + delay - 1 >= self.arm_edge]
+        return counted[0]
 
     def strobe_at(self, block, within=0):
         """Add a strobe whose stamp falls on CIC block `block`."""
@@ -214,6 +234,8 @@ class Segment:
         if self.pulse is not None:
             self.coefficients = model.generate_coefficients(*self.pulse, length)
             assert self.coefficients is not None, f"{self.name}: generator refuses {self.pulse}"
+        elif self.regenerated is not None:
+            self.coefficients = self.regenerated
         else:
             assert self.kept_bank is not None, f"{self.name}: no bank"
             self.coefficients = self.kept_bank
@@ -224,7 +246,8 @@ class Segment:
         if banks is None:
             banks = [(self.coefficients, 0)]
         initial = self.initial_bank if self.initial_bank is not None else self.kept_bank
-        result = receiver.run(reference, test, self.triggers, self.strobes, banks, initial)
+        result = receiver.run(reference, test, self.triggers, self.strobes, banks, initial,
+                              arm_cycle=self.arm_edge)
         assert result["restart_cycle"] == self.restart, f"{self.name}: restart"
         assert not result["refused"], f"{self.name}: configuration refused"
         self.check_margins(result)
@@ -254,7 +277,7 @@ class Segment:
         reference, test = adc_arrays(*self.adc, horizon + 1, table=self.table)
         receiver = model.Receiver(self.config, lanes=LANES)
         result = receiver.run(reference, test, self.triggers, self.strobes, self.bank_events,
-                              self.initial)
+                              self.initial, arm_cycle=self.arm_edge)
         self.clip_result = result
         self.clip_events = [event for event in receiver.clip_events(result)
                             if event[1] <= horizon + 64]
@@ -320,6 +343,8 @@ class Segment:
             records.append((RECORD_SAMPLE, 0, 0, (cycle << 32) | samples[cycle]))
         for cycle, kind, data, expected in self.actions:
             records.append((RECORD_ACTION, kind, expected, (data << 32) | cycle))
+        for cycle, kind, offset, expected in self.probes:
+            records.append((RECORD_PROBE, kind, expected, (cycle << 32) | (offset & 0xFFFFFFFF)))
         for index, point in enumerate(points):
             last_output = point["start"] + point["length"] - 1
             records.append((RECORD_POINT, 0, index, self.block_end_cycle(4 * last_output)))
@@ -412,12 +437,28 @@ def workload():
     return [continuous, windowed, latency]
 
 
+# Points of chain_merge: two that time the own result, then one for each
+# placement of a pass-through word around the cycle in which it is ready
+MERGE_POINTS      = 12
+MERGE_SPACING     = 512
+MERGE_FIRST_BLOCK = 144
+
+
 def chain():
     segment = Segment("chain_results", {"instance_id": 1}, pulse=(1152, 100),
                       adc=(ADC_XORSHIFT, 0x00C0FFEE))
     periodic(segment, 16, (spacing_blocks(0, True), spacing_blocks(0, False)), 150)
     segment.solve()
-    return [segment]
+
+    # Points at one phase of the pass schedule, once its period has settled,
+    # so that every own result is ready at the same offset from its strobe
+    merge = Segment("chain_merge", {"instance_id": 1}, kept_bank=segment.coefficients,
+                    adc=(ADC_XORSHIFT, 0x0BEEF123))
+    for index in range(MERGE_POINTS):
+        merge.strobe_at(MERGE_FIRST_BLOCK + index * MERGE_SPACING // merge.ratio)
+    merge.solve(tag_base=len(segment.points))
+    assert len(merge.points) == MERGE_POINTS
+    return [segment, merge]
 
 
 def strobes():
@@ -559,7 +600,90 @@ def swap():
                           adc=(ADC_XORSHIFT, 0x5EED5EED))
     segment.build()
     segment.solve_all()
-    return [segment]
+    return [segment] + lengths(len(segment.points))
+
+
+class RegeneratedSegment(Segment):
+    """A segment whose FIR2_LENGTH write alone regenerates the bank.
+
+    No pulse parameter is written, and the bench waits for BANK_PENDING
+    after arming, before the first strobe.
+    """
+
+    def __init__(self, name, config, regenerated, **keywords):
+        super().__init__(name, config, regenerated=regenerated, **keywords)
+        self.follows_bank = False
+        self.marks = [(MARK_PENDING, 1)]
+
+
+# The first strobe after a FIR2_LENGTH write comes once the generator's
+# limit from that write has passed, so that a slow generator is not cut
+REGENERATION_LIMIT = 16384
+
+
+def lengths(tag_base):
+    """A bank swapped in at L2 = 64, then L2 = 32 and 64 written alone."""
+    pulse = (1500, 50)
+    banks = model.CoefficientBanks()
+    banks.write("fir2_length", 64)
+    banks.write("pulse_period", pulse[0])
+    banks.write("pulse_duty", pulse[1])
+    assert banks.finish() == model.generate_coefficients(*pulse, 64)
+    config = {"instance_id": 3, "point_length": 7}
+
+    segments = [Segment("length_64", dict(config, fir2_length=64), pulse=pulse,
+                        adc=(ADC_XORSHIFT, 0x64646464))]
+    periodic(segments[0], 16, (spacing_blocks(7, True), spacing_blocks(7, False)), 3)
+    banks.swap()
+    for name, length, seed in (("length_32", 32, 0x32323232), ("length_back", 64, 0x46464646)):
+        assert banks.write("fir2_length", length) and not banks.active_fits()
+        regenerated = banks.finish()
+        assert regenerated == model.generate_coefficients(*pulse, length)
+        segment = RegeneratedSegment(name, dict(config, fir2_length=length), regenerated,
+                                     adc=(ADC_XORSHIFT, seed))
+        first = -(-(REGENERATION_LIMIT + 400) // segment.ratio)
+        first += -first % (4 * GROUPS)
+        periodic(segment, first, (spacing_blocks(7, True), spacing_blocks(7, False)), 3)
+        banks.swap()
+        segments.append(segment)
+    for segment in segments:
+        segment.solve(tag_base=tag_base)
+        assert len(segment.points) == 3
+        tag_base += len(segment.points)
+    return segments
+
+
+# Single drops far apart, whose edge the bench finds by placed reads of
+# DROP_COUNT before it places the clears of each probe there
+PROBE_SPACING  = 1024
+PROBE_SEARCHES = 10
+
+# Results that a stalled chain holds at most: the buffer and the output
+# register, with one more in flight
+HELD_RESULTS = 258
+
+
+def drop_probes():
+    """(kind, offset, expected) of each drop probe, the offset from its drop's edge."""
+    probes = [(PROBE_SEARCH, 0, 0)] * PROBE_SEARCHES
+    for offset in (0, 1):
+        counter = model.EventCounter()
+        counter.event(0)
+        probes.append((PROBE_COUNT_READ, offset, counter.read(offset)))
+    for offset in (-1, 0):
+        counter = model.EventCounter()
+        counter.event(-PROBE_SPACING)
+        counter.event(0)
+        counter.clear(offset)
+        probes.append((PROBE_CLEAR_COUNT, offset, counter.read(PROBE_SPACING // 2)))
+    for offset in (1, -1, 0):
+        status = model.DropStatus()
+        status.drop(-PROBE_SPACING)
+        status.drop(0)
+        status.clear(offset)
+        probes.append((PROBE_CLEAR_DROPPED, offset, status.read(PROBE_SPACING // 2)))
+    assert [expected for _, _, expected in probes[PROBE_SEARCHES:]] == [0, 1, 1, 0, 0, 1, 1]
+    return probes
 
 
 def drops():
@@ -568,17 +692,38 @@ def drops():
     first_phase = 300
     periodic(segment, 16, (spacing_blocks(0, True), spacing_blocks(0, False)), first_phase)
     last_block = (segment.strobes[-1] + DELAY - segment.restart) // segment.ratio
+
+    # Probes at one phase of the pass schedule, so that each drop lies at
+    # the same offset from its strobe
+    probe_block = last_block + 256
+    probe_block -= probe_block % (4 * GROUPS)
+    probes = drop_probes()
+    for index, (kind, offset, expected) in enumerate(probes):
+        segment.strobe_at(probe_block + index * PROBE_SPACING // segment.ratio)
+        segment.probes.append((segment.strobes[-1], kind, offset, expected))
+    last_block = probe_block + (len(probes) - 1) * PROBE_SPACING // segment.ratio
+
     release = segment.block_end_cycle(last_block + 8) + 3000
     second_block = (release + 1500 - segment.restart) // segment.ratio
     second_block -= second_block % (4 * GROUPS)
     for index in range(20):
         segment.strobe_at(second_block + spacing_blocks(0, False) * index)
     points = segment.solve()
-    assert len(points) == first_phase + 20
+    second_phase = first_phase + len(probes)
+    assert len(points) == second_phase + 20
     for index, point in enumerate(points):
-        delivered = index if index < first_phase else 256 + index - first_phase
+        delivered = index if index < first_phase else 256 + index - second_phase
         point["tag"] = (point["tag"] & 0xC0) | (delivered & 63)
-    segment.marks = [(MARK_RELEASE, release), (MARK_SECOND_PHASE, first_phase)]
+
+    # The bench's own strobes after the second phase, one every 4R cycles,
+    # drop enough results to take DROP_COUNT past its limit
+    storm = HELD_RESULTS + (1 << 16) + 8
+    counter = model.EventCounter()
+    counter.event(0, storm - HELD_RESULTS)
+    assert counter.read(1) == 0xFFFF and (storm - HELD_RESULTS) % (1 << 16) < 16
+    segment.marks = [(MARK_RELEASE, release), (MARK_SECOND_PHASE, second_phase),
+                     (MARK_PROBES, first_phase), (MARK_STORM, storm),
+                     (MARK_STORM_COUNT, counter.read(1))]
     return [segment]
 
 
@@ -630,7 +775,39 @@ def traffic_resets():
                     adc=(ADC_XORSHIFT, 0x77777777))
     periodic(after, 16, (gap, gap), 5)
     after.solve(tag_base=0)
-    return [with_config, with_sample, after] + rearm(len(after.points))
+    rearmed = rearm(len(after.points))
+    return [with_config, with_sample, after] + rearmed + arm_edges(
+        len(after.points) + sum(len(segment.points) for segment in rearmed))
+
+
+def arm_edges(tag_base):
+    """Triggers that arrive before the write of ARM = 1 and act after it.
+
+    The trigger of arm_span acts in the first cycle in which ARM reads 1,
+    which restarts the receiver. That of arm_late acts one cycle earlier
+    and is lost, so a later trigger restarts it.
+    """
+    config = {"instance_id": 3, "point_length": 7, "gate_delay": 200}
+    trigger = 100
+    acting = trigger + DELAY + config["gate_delay"] - 1
+    segments = []
+    for name, arm_edge, seed in (("arm_span", acting, 0x1A2B3C4D), ("arm_late", acting + 1, 0x5E6F7081)):
+        segment = Segment(name, config, pulse=(1300, 90), adc=(ADC_XORSHIFT, seed))
+        segment.triggers = [trigger, trigger + 800]
+        segment.arm_edge = arm_edge
+        periodic(segment, 16, (spacing_blocks(7, True), spacing_blocks(7, False)), 3)
+        segment.solve(tag_base=tag_base)
+        assert len(segment.points) == 3
+        tag_base += len(segment.points)
+
+        # The read right after the ARM write is performed between 4 and 400
+        # edges after it
+        running = segment.restart + 1 <= arm_edge + 4
+        assert running or segment.restart > arm_edge + 400
+        segment.marks = [(MARK_ARM_EDGE, arm_edge), (MARK_ARM_RUNNING, int(running))]
+        segments.append(segment)
+    assert [segment.restart for segment in segments] == [trigger + 203, trigger + 1003]
+    return segments
 
 
 def resets():
@@ -1013,8 +1190,12 @@ def clip_timing(kept_bank):
     return segment
 
 
-def clip_stage(name, stage, config, level, kept_bank=None, pulse=None, bank_before=None):
-    """One channel at a time driven to clip at one stage, read, cleared and read."""
+def clip_stage(name, stage, config, level, kept_bank=None, pulse=None, bank_before=None, edges=False):
+    """One channel at a time driven to clip at one stage, read, cleared and read.
+
+    With edges, each burst also has a read one edge before the first edge
+    that sees its first clip, or at that edge, in turn.
+    """
     segment = ClipRun(name, dict({"instance_id": 1, "nco_frequency": NCO_QUARTER, "fir2_length": 16,
                                   "point_length": 3}, **config),
                       kept_bank=kept_bank, pulse=pulse)
@@ -1023,10 +1204,12 @@ def clip_stage(name, stage, config, level, kept_bank=None, pulse=None, bank_befo
     baseline = [1 << 20] * 4
     segment.levels_from(0, baseline)
     block = 48
+    starts = []
     for channel in range(4):
         levels = list(baseline)
         levels[channel] = level if channel % 2 == 0 else -level
         start = segment.restart + block * 8
+        starts.append(start)
         segment.levels_from(start, levels)
         segment.levels_from(start + 64 * 8, baseline)
         done = segment.block_output_cycle(block + 64 + 48)
@@ -1035,8 +1218,18 @@ def clip_stage(name, stage, config, level, kept_bank=None, pulse=None, bank_befo
         segment.action(done + 120, ACTION_READ | ACTION_CHECK)
         block += 140
     segment.solve(cycles=segment.horizon() + 1)
+    bit = 1 << (stage - 5)
+    expected = [bit, 0] * 4
+    if edges:
+        events = segment.solve_clips()
+        expected = []
+        for index, start in enumerate(starts):
+            visible = min(first for event_bit, first, last, certain in events
+                          if event_bit == stage and first >= start and certain)
+            segment.action(visible - 1 + index % 2, ACTION_READ | ACTION_EXACT | ACTION_CHECK)
+            expected += [bit * (index % 2), bit, 0]
     checked = segment.check_actions()
-    assert checked == [1 << (stage - 5), 0] * 4, (name, checked)
+    assert checked == expected, (name, checked)
     return segment
 
 
@@ -1147,9 +1340,9 @@ def clipping():
     cic_stage = clip_stage("clip_cic", model.CIC_CLIPPED, {"cic_shift": 13, "fir1": FIR1_UNITY},
                            5 << 20, kept_bank=unity)
     fir1_stage = clip_stage("clip_fir1", model.FIR1_CLIPPED, {"cic_shift": 14, "fir1": FIR1_DOUBLE},
-                            6 << 20, kept_bank=unity)
+                            6 << 20, kept_bank=unity, edges=True)
     fir2_stage = clip_stage("clip_fir2", model.FIR2_CLIPPED, {"cic_shift": 14, "fir1": FIR1_NEAR},
-                            (1 << 23) - 1, pulse=BANK_ABOVE, bank_before=unity)
+                            (1 << 23) - 1, pulse=BANK_ABOVE, bank_before=unity, edges=True)
     clears = clip_clears(above)
     armed = clip_armed(above)
     resets = clip_resets(above)
@@ -1183,7 +1376,8 @@ def main(arguments):
         for segment in RUNS[name]():
             # The bank that the segment before swapped in stays active until
             # this segment swaps, unless a sample reset came between
-            if segment.initial is None and previous is not None and previous.cut is None:
+            if (segment.initial is None and previous is not None and previous.cut is None
+                    and segment.follows_bank):
                 segment.initial = previous.coefficients
             previous = segment
             segment.emit(end=segment.cut)

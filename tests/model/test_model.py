@@ -162,6 +162,88 @@ def test_clip_status_rules():
     assert status.read(400) == 1 << 7
 
 
+
+def test_drop_status_set_wins():
+    status = model.DropStatus()
+    assert status.read(1000) == 0
+    status.drop(100)
+    assert status.read(100) == 0 and status.read(101) == 1
+    status.clear(100)
+    assert status.read(101) == 1 and status.read(5000) == 1
+    status.clear(101)
+    assert status.read(101) == 1 and status.read(102) == 0
+    status.clear(199)
+    status.drop(200)
+    assert status.read(201) == 1
+    status.clear(201)
+    assert status.read(201) == 1 and status.read(202) == 0
+
+
+def test_counter_clear_wins_and_saturates():
+    counter = model.EventCounter()
+    counter.event(10)
+    counter.event(20)
+    assert counter.read(10) == 0 and counter.read(11) == 1 and counter.read(21) == 2
+    counter.clear(30)
+    counter.event(30)
+    assert counter.read(31) == 0
+    counter.event(40)
+    counter.clear(39)
+    assert counter.read(41) == 1
+    counter.event(50, 0x10000)
+    assert counter.read(51) == 0xFFFF
+    counter.clear(60)
+    assert counter.read(61) == 0
+
+
+def test_fir2_length_write_regenerates():
+    banks = model.CoefficientBanks()
+    banks.write("fir2_length", 64)
+    banks.write("pulse_period", 1500)
+    banks.write("pulse_duty", 50)
+    assert banks.finish() == model.generate_coefficients(1500, 50, 64)
+    assert banks.swap() and banks.active_fits() and banks.active_length == 64
+    assert banks.write("fir2_length", 32)
+    assert banks.busy and banks.pending is None and not banks.active_fits()
+    assert banks.finish() == model.generate_coefficients(1500, 50, 32)
+    assert banks.pending_length == 32 and banks.swap() and banks.active_fits()
+    assert banks.write("fir2_length", 64)
+    assert banks.finish() == model.generate_coefficients(1500, 50, 64)
+
+
+def test_fir2_length_write_of_held_value_cancels():
+    banks = model.CoefficientBanks(period=1152, duty=100, length=64)
+    banks.write("pulse_period", 1152)
+    first = banks.finish()
+    assert first is not None and banks.pending == first
+    assert banks.write("fir2_length", 64)
+    assert banks.pending is None and banks.busy
+    assert banks.finish() == first
+
+
+def test_fir2_length_write_while_armed_is_ignored():
+    banks = model.CoefficientBanks()
+    banks.write("pulse_period", 1152)
+    banks.finish()
+    banks.arm(True)
+    assert not banks.write("fir2_length", 32)
+    assert banks.length == 64 and banks.pending is not None and not banks.busy
+
+
+def test_fir2_length_write_refused():
+    # P = 0x2800 and U = 128 give a boxcar of 40 taps
+    banks = model.CoefficientBanks(length=64)
+    banks.write("pulse_period", 0x2800)
+    banks.write("pulse_duty", 128)
+    assert len(banks.finish()) == 64 and banks.swap()
+    assert banks.write("fir2_length", 32)
+    assert banks.finish() is None
+    assert banks.refused and banks.pending is None and not banks.swap()
+    assert banks.active_length == 64 and not banks.active_fits()
+    assert model.generate_coefficients(0x2800, 128, 40) is not None
+    assert model.generate_coefficients(0x2800, 128, 39) is None
+
+
 # --------------------------------------------------------------------------
 # NCO and mixers
 # --------------------------------------------------------------------------
@@ -463,6 +545,20 @@ def test_receiver_trigger_replacement():
     assert receiver().run(reference, test, [], [], [])["y2"] == []
 
 
+def test_receiver_trigger_across_arm():
+    # A trigger in cycle 10 with a gate delay of 100 acts on the words of
+    # cycle 113, and ARM must read 1 in cycle 112
+    reference, test = model.adc_words(5, 3000)
+    unit = receiver(gate_delay=100)
+    assert unit.run(reference, test, [10], [], [], arm_cycle=112)["restart_cycle"] == 113
+    assert unit.run(reference, test, [10], [], [], arm_cycle=11)["restart_cycle"] == 113
+    assert unit.run(reference, test, [10], [], [], arm_cycle=113)["restart_cycle"] is None
+    assert unit.run(reference, test, [10, 400], [], [], arm_cycle=113)["restart_cycle"] == 503
+    late = unit.run(reference, test, [10, 400], [], [], arm_cycle=113)
+    early = unit.run(reference, test, [400], [], [])
+    assert late["x"] == early["x"] and late["x"]
+
+
 def test_receiver_windowed_gate():
     reference, test = model.adc_words(6, 3000)
     unit = receiver(windowed=1, gate_width=40)
@@ -522,6 +618,56 @@ def test_schedule_rejects_too_long_filter():
 def test_pass_starts_extension():
     simulated = schedule.simulate(8, 64, 16, blocks=60)["pass_starts"][:60]
     assert schedule.pass_starts(8, 64, 16, 60) == simulated
+
+
+
+# Cycles after the restart in which fir1_done and fir2_done were high in
+# the RTL, from a trace of the bench's clip_fir1, strobes_pl0 and ratio4096
+# segments
+RTL_OUTPUT_CYCLES = {
+    (8, 16):    ([40, 56, 72, 88, 104, 120, 136, 152, 172, 184, 200, 216],
+                 [173, 175, 177, 179, 301, 303, 305, 307]),
+    (8, 64):    ([40, 56, 72, 88, 104, 120, 136, 152, 172, 188, 202, 216, 236, 252, 266, 281],
+                 [269, 271, 273, 275]),
+    (4096, 250): ([4128, 12320, 20512, 28704, 36896, 45088, 53280, 61472],
+                  [53785, 53787, 53789, 53791]),
+}
+
+
+def test_output_cycles_match_rtl_trace():
+    for (ratio, length), (fir1, fir2) in RTL_OUTPUT_CYCLES.items():
+        cycles = schedule.output_cycles(ratio, length, 16, len(fir1), len(fir2))
+        assert cycles == (fir1, fir2), (ratio, length, cycles)
+
+
+def test_output_cycles_extension():
+    for ratio, length in ((8, 64), (8, 16), (9, 72), (32, 250)):
+        simulated = schedule.output_cycles(ratio, length, 16, 600, 300, passes=80)
+        assert schedule.output_cycles(ratio, length, 16, 600, 300, passes=20) == simulated
+        fir1, fir2 = simulated
+        assert all(earlier < later for earlier, later in zip(fir1, fir1[1:]))
+        for start in range(0, 300, 4):
+            assert [later - earlier for earlier, later in zip(fir2[start:start + 4], fir2[start + 1:start + 4])] == [2, 2, 2]
+
+
+def test_clip_events_are_exact():
+    config = {"cic_ratio": 8, "cic_shift": 13, "fir2_length": 16, "fir1": [1 << 16] * 32}
+    unit = model.Receiver(config)
+    reference = [32767] * 4000
+    test = [0] * 4000
+    coefficients = model.generate_coefficients(872, 0, 16)
+    assert sum(coefficients) > 1 << 17
+    result = unit.run(reference, test, [10], [], [(coefficients, 0)], coefficients)
+    restart = result["restart_cycle"]
+    fir1, fir2 = schedule.output_cycles(8, 16, 16, len(result["y1"]), len(result["y2"]))
+    events = unit.clip_events(result)
+    assert events and all(first == last for _, first, last, _ in events)
+    seen = {(bit, first) for bit, first, _, _ in events}
+    for stage, bit, cycles in (("fir1", model.FIR1_CLIPPED, fir1), ("fir2", model.FIR2_CLIPPED, fir2)):
+        flags = result["clipped"][stage]
+        assert any(flags)
+        for flag, produced in zip(flags, cycles):
+            assert ((bit, restart + produced + 1 + model.CLIP_DELAY) in seen) == flag
 
 
 # --------------------------------------------------------------------------
