@@ -109,8 +109,8 @@ config_ack has already reported.
 
 No access starts while either domain is in reset. An access caught by a reset
 is performed whole or not at all, with the outcomes below. "Edge" counts as in
-section 3.1, and an assertion between two edges is placed after the earlier
-one.
+section 3.1, an assertion between two edges is placed after the earlier one,
+and a sample-domain reset counts from the fall of sample_rst_n at the pin.
 
 =====================================================  ==================================================
 Reset asserted                                          Outcome
@@ -118,21 +118,20 @@ Reset asserted                                          Outcome
 config_rst_n before edge 1                              not performed
 config_rst_n after edge 1, before edge 2                performed or not; config_ack does not rise
 config_rst_n after edge 2                               performed; config_ack does not rise
-sample_rst_n before the request reaches the sample      performed after the sample domain leaves reset
-side                                                    (on reset register values)
-sample_rst_n after the access, acknowledge not yet      performed again after the reset, or kept from
-seen by the config side                                 before it; config_ack rises once
-sample_rst_n after config_ack rose                      nothing is repeated
+sample_rst_n after edge 0, before the edge at which     performed once the sample domain has left reset,
+config_ack rises                                        on the register values after the reset (again if
+                                                        the sample side had performed it before); config_ack
+                                                        rises once, after that
+sample_rst_n after the edge at which config_ack rose    nothing is repeated
 =====================================================  ==================================================
 
-A read caught by a sample-domain reset returns the register's value from
-before the reset if the config side had already taken the acknowledge, and
-its value after the reset otherwise. A write caught the same way leaves the
-written value in place, because the sample side performs it again after the
-reset whenever the request is still high then. The master must keep
-config_req high through a sample-domain reset. It then sees config_ack rise
-exactly once for the access.
-After config_rst_n, the master starts again with config_req low.
+sample_rst_n clears the config side's acknowledge synchronizer directly, so
+config_ack never rises while the sample domain is in reset or for an access
+that the reset has undone. A read caught by a sample-domain reset returns the
+register's value after the reset, and a write caught the same way leaves the
+written value in place. The master must keep config_req high through a
+sample-domain reset. It then sees config_ack rise exactly once for the
+access. After config_rst_n, the master starts again with config_req low.
 
 3.3 Registers
 -------------

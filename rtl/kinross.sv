@@ -135,20 +135,21 @@ module kinross #(
 
     // Register port, config_clk side
     register_port port (
-        .config_clock   (config_clk),
-        .config_reset_n (config_reset_n),
-        .config_req     (config_req),
-        .config_write   (config_write),
-        .config_addr    (config_addr),
-        .config_wdata   (config_wdata),
-        .config_ack     (config_ack),
-        .config_rdata   (config_rdata),
-        .request        (request),
-        .held_write     (held_write),
-        .held_address   (held_address),
-        .held_wdata     (held_wdata),
-        .acknowledge    (acknowledge),
-        .read_data      (read_data)
+        .config_clock       (config_clk),
+        .config_reset_n     (config_reset_n),
+        .sample_reset_pin_n (sample_rst_n),
+        .config_req         (config_req),
+        .config_write       (config_write),
+        .config_addr        (config_addr),
+        .config_wdata       (config_wdata),
+        .config_ack         (config_ack),
+        .config_rdata       (config_rdata),
+        .request            (request),
+        .held_write         (held_write),
+        .held_address       (held_address),
+        .held_wdata         (held_wdata),
+        .acknowledge        (acknowledge),
+        .read_data          (read_data)
     );
 
     // Registers, sample_clk side

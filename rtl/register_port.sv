@@ -6,6 +6,7 @@
 module register_port (
     input  logic        config_clock,
     input  logic        config_reset_n,
+    input  logic        sample_reset_pin_n,
     input  logic        config_req,
     input  logic        config_write,
     input  logic [11:0] config_addr,
@@ -21,13 +22,19 @@ module register_port (
 );
 
     logic request_seen;
+    logic acknowledge_reset_n;
     logic acknowledge_synchronized;
     logic start;
     logic complete;
 
+    // sample_rst_n clears the synchronized acknowledge at once, because the
+    // reset undoes the access and the sample side performs it again after
+    // the reset.
+    assign acknowledge_reset_n = config_reset_n & sample_reset_pin_n;
+
     synchronizer #(.WIDTH(1)) acknowledge_synchronizer (
         .clock    (config_clock),
-        .reset_n  (config_reset_n),
+        .reset_n  (acknowledge_reset_n),
         .data_in  (acknowledge),
         .data_out (acknowledge_synchronized)
     );
@@ -35,7 +42,7 @@ module register_port (
     // config_ack doubles as the completed flag, so an access that it has
     // reported is never issued again while config_req stays high.
     assign start = request_seen & ~request & ~config_ack;
-    assign complete = request & acknowledge_synchronized;
+    assign complete = request & acknowledge_synchronized & ~config_ack;
 
     // Request and acknowledge levels
     always_ff @(posedge config_clock or negedge config_reset_n) begin
@@ -43,18 +50,33 @@ module register_port (
             request_seen <= 1'b0;
             request <= 1'b0;
             config_ack <= 1'b0;
-            config_rdata <= '0;
         end else begin
             request_seen <= config_req;
-            if (complete) begin
+
+            // A reset of the sample side at the deciding edge can leave the
+            // request level low without config_ack, and start then issues the
+            // access again, or high with config_ack, and it falls next edge.
+            if (complete || config_ack) begin
                 request <= 1'b0;
-                config_ack <= 1'b1;
-                config_rdata <= read_data;
             end else if (start) begin
                 request <= 1'b1;
+            end
+            if (complete) begin
+                config_ack <= 1'b1;
             end else if (config_ack && !config_req && !acknowledge_synchronized) begin
                 config_ack <= 1'b0;
             end
+        end
+    end
+
+    // Read data
+    // The held read data has no reset and stays still from the access to the
+    // next one, so it is taken at every edge until config_ack rises.
+    always_ff @(posedge config_clock or negedge config_reset_n) begin
+        if (!config_reset_n) begin
+            config_rdata <= '0;
+        end else if (request && !config_ack) begin
+            config_rdata <= read_data;
         end
     end
 
