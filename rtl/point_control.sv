@@ -281,9 +281,9 @@ module point_control #(
     // Accumulation control
     // ========================================================================
 
-    // The head's first output is compared a cycle ahead. Releases come at
-    // least 4R cycles apart, and a point that joins the queue or becomes its
-    // head is never released in the next cycle.
+    // The head's first output is compared a cycle ahead, with the released
+    // count and the head that the next edge gives, so that a push, replace
+    // or pop that changes the head is compared with its own first output.
     //
     // sum_started is a copy of started for the averager's 224 sum bits, so
     // that their select starts at a register of its own. Synthesis keeps
@@ -295,15 +295,29 @@ module point_control #(
     logic        head_due;
     logic        at_first;
 
+    logic [SLOT_BITS-1:0] head_next;
+    logic [SLOT_BITS:0]   queued_next;
+    logic [16:0]          index_next;
+    logic                 head_loaded;
+    logic [16:0]          head_first_next;
+
     // Slot numbers past the last entry never occur, and read as zero.
     assign head_first = (head < SLOT_BITS'(DEPTH)) ? queue_first[head] : '0;
     assign head_length = (head < SLOT_BITS'(DEPTH)) ? queue_length[head] : '0;
+
+    // Head, queue and released count after the next edge
+    assign head_next = !pop ? head : (head == SLOT_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
+    assign queued_next = queued + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
+    assign index_next = output_index + 17'(release_valid);
+    assign head_loaded = (push && tail == head_next) || (replace && newest == head_next);
+    assign head_first_next = head_loaded ? new_first
+                           : (head_next < SLOT_BITS'(DEPTH)) ? queue_first[head_next] : '0;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             head_due <= 1'b0;
         end else begin
-            head_due <= queued != 0 && output_index == head_first;
+            head_due <= !flush && queued_next != 0 && index_next == head_first_next;
         end
     end
 
@@ -332,10 +346,8 @@ module point_control #(
             if (push) begin
                 tail <= (tail == SLOT_BITS'(DEPTH - 1)) ? '0 : tail + 1'b1;
             end
-            if (pop) begin
-                head <= (head == SLOT_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
-            end
-            queued <= queued + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
+            head <= head_next;
+            queued <= queued_next;
 
             // An abort of the only queued point also stops its sum.
             if (replace && queued == 1) begin
@@ -359,8 +371,7 @@ module point_control #(
 
     // Invariants
     sum_started_matches : assert property (@(posedge clock) sum_started == started);
-    assert property (@(posedge clock) !(release_valid && !flush && !started && queued != 0
-                                        && head_due != (output_index == head_first)));
+    head_due_matches : assert property (@(posedge clock) head_due == (queued != 0 && output_index == head_first));
     assert property (@(posedge clock) !(stage1_valid && !flush && lag >= 16'(1 << LAG_BITS)));
     assert property (@(posedge clock) !(stage3_valid && !flush && !replace && !push));
     assert property (@(posedge clock) !(replace && pop && queued == 1));
