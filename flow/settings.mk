@@ -24,26 +24,15 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release
 # ============================================================================
 
-# The main sources build release 1.3. Release 1.4 is a metal-only ECO on
-# release 1.3's final layout, from a copy of the sources under build/ with
-# the patch in eco/ applied. Releases 1.0, 1.1 and 1.2 are rebuilt from
+# The main sources build release 1.5. Releases 1.0 to 1.4 are rebuilt from
 # their own commits (flow/Makefile.releases).
-# The source list follows the release alone, because make exports it and a
-# recursive make for the other release would otherwise inherit it.
-export RELEASE           ?= 1.3
-export START_DIR          = build/$(DESIGN)_1_3
-export ECO_PATCH          = eco/release_1_4.patch
-export ECO_SOURCE         = build/eco/src
-export ECO_DESIGN         = build/eco/design.json
+export RELEASE           ?= 1.5
 
-ifeq ($(RELEASE),1.3)
-export BUILD_DIR          = build/$(DESIGN)_1_3
+ifeq ($(RELEASE),1.5)
+export BUILD_DIR          = build/$(DESIGN)_1_5
 export RTL_FILES          = $(SOURCE_RTL_FILES)
-else ifeq ($(RELEASE),1.4)
-export BUILD_DIR          = build/$(DESIGN)_1_4
-export RTL_FILES          = $(addprefix $(ECO_SOURCE)/,$(SOURCE_RTL_FILES))
 else
-$(error RELEASE is 1.3 or 1.4)
+$(error RELEASE is 1.5; earlier releases are rebuilt from their own commits)
 endif
 
 # ============================================================================
@@ -279,27 +268,3 @@ export CLOCK_SRAM_EARLY  ?= 0.2 0.3
 export SPARE_PITCH        = 300
 export SPARE_CELLS        = sg13g2_sdfrbp_1 2 sg13g2_nand2_2 4 sg13g2_nor2_2 4 sg13g2_inv_2 2 \
                             sg13g2_mux2_1 2 sg13g2_buf_2 2
-
-# ============================================================================
-# Metal-only ECO
-# ============================================================================
-
-# Release 1.3's final DEF, whose base masks are made, is the start of the
-# metal-only change of release 1.4, and the edit list of flow/eco_edits.tcl
-# is applied to it. The held copy of the start lies beside the stage's files.
-export ECO_START_DEF      = $(START_DIR)/6_final.def
-export ECO_DIR            = $(BUILD_DIR)/eco
-export ECO_HOLD_DEF       = $(ECO_DIR)/6_final_held.def
-export ECO_EDITS         ?= flow/eco_edits.tcl
-export ECO_THREADS       ?= 6
-
-# Pins that no edit may move besides clock and supply pins, the layers that
-# new wiring may use, those among them that it may reach by vias alone (the
-# flow drew no Metal1 wire), the margin (um) of the rule check around the
-# touched nets, and the names of the spares and their tie nets, which the
-# flow's database holds under dont_touch
-export ECO_HELD_PINS      = SCD SCE
-export ECO_LAYERS         = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
-export ECO_ACCESS_LAYERS  = Metal1
-export ECO_DRC_MARGIN     = 15
-export ECO_SPARE_PATTERN  = spare_*
