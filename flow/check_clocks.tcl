@@ -199,14 +199,12 @@ foreach clock {sample_clk config_clk} {
         lappend failures [format "%s skew %.3f ns over %.3f ns" $clock $skew $skew_max]
     }
 
-    # Insertion delay and the early SRAM clock are given at the slow corner.
-    if {$clock ne "sample_clk" || $corner ne "slow"} {
+    # Insertion delay of both clocks and the early SRAM clock are given at
+    # the slow corner.
+    if {$corner ne "slow"} {
         continue
     }
-    set macros [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
-    if {[llength $srams] != $macros} {
-        lappend failures "$clock reaches [llength $srams] of the $macros SRAMs"
-    }
+
     # The guard band keeps a rebuild's routing from reopening the window.
     lappend lines [format "  insertion %.3f to %.3f ns, %.3f ns above %.3f and %.3f ns below %.3f" \
         $earliest $latest [expr {$earliest - $insertion_min}] $insertion_min \
@@ -214,6 +212,14 @@ foreach clock {sample_clk config_clk} {
     if {$earliest < $insertion_min + $insertion_guard || $latest > $insertion_max - $insertion_guard} {
         lappend failures [format "%s insertion %.3f to %.3f ns not inside %.3f to %.3f ns with %.3f ns to spare" \
             $clock $earliest $latest $insertion_min $insertion_max $insertion_guard]
+    }
+
+    if {$clock ne "sample_clk"} {
+        continue
+    }
+    set macros [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+    if {[llength $srams] != $macros} {
+        lappend failures "$clock reaches [llength $srams] of the $macros SRAMs"
     }
     foreach sram $srams {
         lassign $sram name - arrival

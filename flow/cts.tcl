@@ -154,6 +154,35 @@ read_constraints
 estimate_parasitics -placement
 
 # ============================================================================
+# config_clk insertion
+# ============================================================================
+
+# The config_clk tree is small and reaches its registers about 1.1 ns after
+# the pin, below the insertion window that the chip balances the column
+# with. Delay cells at its root bring the mean arrival into the window.
+set config_term  [$block findBTerm config_clk]
+set config_net   [$config_term getNet]
+set config_box   [[lindex [$config_term getBPins] 0] getBBox]
+set config_x     [expr {double([$config_box xMin]) / $dbu - $::env(CTS_CONFIG_INSET)}]
+set config_y     [expr {double([$config_box yCenter]) / $dbu}]
+set config_cells {}
+set config_mean  [mean_clock_arrival config_clk slow]
+puts [format "config_clk: mean arrival %.3f ns before its delay cells" $config_mean]
+
+while {$config_mean < $::env(CTS_CONFIG_TARGET)} {
+    if {[llength $config_cells] >= $::env(CTS_CONFIG_STAGES)} {
+        error [format "cts: config_clk at %.3f ns after %d delay cells" $config_mean [llength $config_cells]]
+    }
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_CONFIG_CELL) -net [$config_net getName] \
+        -location [list $config_x $config_y] -buffer_name clock_config -net_name clock_config]]
+    lappend config_cells [$inst getName]
+    estimate_parasitics -placement
+    set config_mean [mean_clock_arrival config_clk slow]
+}
+set_dont_touch [get_cells $config_cells]
+puts [format "config_clk: %d delay cells, mean arrival %.3f ns" [llength $config_cells] $config_mean]
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 

@@ -135,6 +135,15 @@ export CTS_TRUNK_STAGES   = 4
 export CTS_CLUSTER_SIZE   = 8
 export CTS_MAX_SKEW       = 0.15
 
+# config_clk gets CTS_CONFIG_CELL delay cells at its root, CTS_CONFIG_INSET
+# (um) inside its pin, until its registers' mean arrival at the slow corner
+# reaches CTS_CONFIG_TARGET (ns). One cell adds about 0.25 ns, so the mean
+# ends up to a cell above the target, inside the 2.2 to 2.7 ns window.
+export CTS_CONFIG_CELL    = sg13g2_dlygate4sd1_1
+export CTS_CONFIG_INSET   = 20
+export CTS_CONFIG_TARGET  = 2.32
+export CTS_CONFIG_STAGES  = 12
+
 # SRAM clock pins lead the registers' mean by CTS_SRAM_EARLY (ns) on the
 # estimates. With the corners extracted as sign-off defines them, the routed
 # chains come 0.03 to 0.04 ns later against the registers than global route
