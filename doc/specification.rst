@@ -443,13 +443,17 @@ pins act directly.
 Reset           Minimum low time     Clears
 ==============  ===================  ==============================================
 sample_rst_n    8 sample_clk cycles  every sample-domain register, the registers,
-                                     the acknowledge level, points and results
+                                     the acknowledge level and its synchronizer on
+                                     config_clk, points and results
 config_rst_n    4 config_clk cycles  the request level, config_ack, config_rdata
 ==============  ===================  ==============================================
 
 The held address, write data, write flag and read data of the register port
 have no reset, and only the request and acknowledge levels are cleared, so an
 access caught by a reset of either domain is performed whole or not at all.
+sample_rst_n clears the acknowledge synchronizer on config_clk straight from
+the pin, so config_ack cannot rise for an access that the reset undoes, and
+the sample side performs that access again after the reset.
 The interface specification gives the outcome for each cycle of the
 handshake. The chain, trigger and strobe outputs are low while the sample
 domain is in reset, and chain_in_ready is low.

@@ -22,19 +22,17 @@ module register_port (
 );
 
     logic request_seen;
-    logic acknowledge_reset_n;
     logic acknowledge_synchronized;
     logic start;
     logic complete;
 
-    // sample_rst_n clears the synchronized acknowledge at once, because the
-    // reset undoes the access and the sample side performs it again after
-    // the reset.
-    assign acknowledge_reset_n = config_reset_n & sample_reset_pin_n;
-
+    // The acknowledge level belongs to the sample domain, so sample_rst_n
+    // clears its synchronizer straight from the pin. A reset that undoes an
+    // access then keeps config_ack low until the sample side performs the
+    // access again.
     synchronizer #(.WIDTH(1)) acknowledge_synchronizer (
         .clock    (config_clock),
-        .reset_n  (acknowledge_reset_n),
+        .reset_n  (sample_reset_pin_n),
         .data_in  (acknowledge),
         .data_out (acknowledge_synchronized)
     );

@@ -122,4 +122,4 @@ reason = "held read data, stable while the acknowledge level is high and taken o
 scheme = "reset"
 from   = ["sample_rst_n", "config_rst_n"]
 modes  = ["func"]
-reason = "reset pins, each released through its own two-flop synchronizer"
+reason = "reset pins, each released through its own two-flop synchronizer; sample_rst_n also clears the acknowledge synchronizer on config_clk, whose input is low when the pin releases it"
