@@ -269,6 +269,76 @@ foreach iterm [sram_clock_pins] {
 }
 
 # ============================================================================
+# config_clk insertion
+# ============================================================================
+
+# The placement estimate reads the config_clk tree about 0.4 ns early, so
+# the delay cells at its root are set again on the routed wires. A cell is
+# removed or added while the registers' mean misses ECO_CONFIG_TARGET by
+# more than half a cell, and cells are then swapped between the two delay
+# cells of one footprint while that brings the mean closer.
+set config_pins [all_registers -clock [get_clocks config_clk] -clock_pins -edge_triggered]
+proc config_mean {} {
+    global config_pins late_derate
+    set total 0.0
+    foreach pin $config_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise] / $late_derate}]
+    }
+    return [expr {$total / [llength $config_pins]}]
+}
+
+proc config_cells {} {
+    return [lmap inst [[ord::get_db_block] getInsts] \
+        {expr {[string match clock_config* [$inst getName]] ? $inst : [continue]}}]
+}
+
+set config_target [expr {$::env(ECO_CONFIG_TARGET)}]
+set config_step   $::env(ECO_CONFIG_STEP)
+lassign $::env(ECO_CONFIG_CELLS) config_fast config_slow
+set config_net    [[$block findBTerm config_clk] getNet]
+set config_box    [[lindex [[$block findBTerm config_clk] getBPins] 0] getBBox]
+set config_x      [expr {double([$config_box xMin]) / [$block getDefUnits] - $::env(CTS_CONFIG_INSET)}]
+set config_y      [expr {double([$config_box yCenter]) / [$block getDefUnits]}]
+set mean [config_mean]
+puts [format "config_clk: %d delay cells, mean arrival %.3f ns on the routed wires" [llength [config_cells]] $mean]
+
+for {set round 0} {abs($mean - $config_target) > $config_step / 2} {incr round} {
+    if {$round >= $::env(CTS_CONFIG_STAGES)} {
+        error [format "clock_eco: config_clk at %.3f ns after %d changes" $mean $round]
+    }
+    if {$mean > $config_target} {
+        set inst [lindex [config_cells] end]
+        $inst setDoNotTouch 0
+        remove_buffers [get_cells [$inst getName]]
+    } else {
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $config_fast -net [$config_net getName] \
+            -location [list $config_x $config_y] -buffer_name clock_config -net_name clock_config]]
+        $inst setDoNotTouch 1
+    }
+    set mean [config_mean]
+}
+
+foreach inst [config_cells] {
+    set from [expr {$mean > $config_target ? $config_slow : $config_fast}]
+    set to   [expr {$mean > $config_target ? $config_fast : $config_slow}]
+    if {[[$inst getMaster] getName] ne $from} {
+        continue
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    set swapped [config_mean]
+    if {abs($swapped - $config_target) >= abs($mean - $config_target)} {
+        $inst swapMaster [[ord::get_db] findMaster $from]
+        $inst setDoNotTouch 1
+        break
+    }
+    $inst setDoNotTouch 1
+    set mean $swapped
+}
+puts [format "config_clk: %d delay cells (%s), mean arrival %.3f ns" [llength [config_cells]] \
+    [join [lsort [lmap inst [config_cells] {[$inst getMaster] getName}]] " "] $mean]
+
+# ============================================================================
 # Setup and hold repair and routing
 # ============================================================================
 

@@ -235,6 +235,14 @@ export ECO_SRAM_STEP      = 0.04
 export ECO_HOLD_MARGIN    = 0.03
 export ECO_SETUP_MARGIN   = 0.50
 
+# The config_clk registers' mean arrival at the slow corner is brought
+# within half of ECO_CONFIG_STEP (ns, about one delay cell) of
+# ECO_CONFIG_TARGET, the middle of the insertion window, and the cells are
+# then swapped between ECO_CONFIG_CELLS (faster, slower; one footprint).
+export ECO_CONFIG_TARGET  = 2.45
+export ECO_CONFIG_STEP    = 0.20
+export ECO_CONFIG_CELLS   = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+
 # ============================================================================
 # Finish
 # ============================================================================
