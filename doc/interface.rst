@@ -58,8 +58,8 @@ back-pressure.
 trigger_out and strobe_out repeat trigger_in and strobe_in one cycle later.
 A trigger that is high in cycle ``c`` acts on the ADC words captured in cycle
 ``c + 3 + GATE_DELAY``, and a strobe on the sample captured in cycle
-``c + 3 + STROBE_DELAY``. With GATE_DELAY = 0 the trigger-to-gate latency is
-3 cycles.
+``c + 3 + STROBE_DELAY``, the cycle in which the strobe is stamped. With
+GATE_DELAY = 0 the trigger-to-gate latency is 3 cycles.
 
 2.2 Chain
 ---------
@@ -68,12 +68,16 @@ A word moves on the chain in every cycle in which valid and ready are both
 high at a clock edge. chain_in_ready is a register. chain_out_ready is read
 without a register, as the hold enable of the output register. A two-entry
 buffer behind chain_in takes the words that arrive while chain_in_ready
-follows chain_out_ready one cycle late.
+follows chain_out_ready one cycle late. chain_in_ready is high in a cycle if
+the buffer held at most one word after the previous edge. The output register
+holds while chain_out_valid is high and chain_out_ready is low, and an empty
+one loads at any edge.
 
 * A word accepted from chain_in is on chain_out two cycles later while
   chain_out_ready stays high.
 * Pass-through has priority over own results. An own result goes out only
-  in a cycle in which no pass-through word is waiting.
+  in a cycle in which no pass-through word is waiting. Waiting own results
+  leave at most one every second cycle.
 * No word is lost, repeated or reordered, whatever the pattern of
   chain_out_ready and chain_in_valid.
 * The bottom instance of a column has chain_in_valid tied low.
@@ -96,9 +100,9 @@ sample side sees the request two sample_clk edges later, performs the access
 at the next edge and raises the acknowledge level. The config side sees it
 two config_clk edges later and raises config_ack (with config_rdata) at the
 edge after that, and lowers the request level at the same edge. config_ack
-falls at the first edge that samples config_req low, once the acknowledge
-level has fallen. An access takes four to five config_clk cycles from
-config_req to config_ack.
+falls at the first edge that samples config_req low once the config side has
+seen the acknowledge level low through its synchronizer. An access takes four
+to five config_clk cycles from config_req to config_ack.
 
 config_ack stays high until config_req falls, and no new request is issued
 until then, so a reset of the sample domain never repeats an access that
@@ -204,8 +208,30 @@ Bit    Name               Meaning
 =====  =================  ==========================================================
 
 Bits 1 to 4 describe the last write of ARM = 1 and are cleared by the next
-one. A write of ARM = 1 while armed changes nothing, and a write of ARM = 0
-then 1 restarts the receiver at the next trigger.
+one. A refused write of ARM = 1 still writes WINDOWED. A write of ARM = 1
+while armed changes nothing, and a write of ARM = 0 then 1 restarts the
+receiver at the next trigger.
+
+A write performed at the edge that ends cycle ``w`` to one of the registers
+below, which may be written while armed, applies as listed. Cycles are
+sample_clk cycles.
+
+==============  ==================================================================
+Register        Write applies to
+==============  ==================================================================
+GATE_DELAY      triggers high in cycle ``w`` or later
+GATE_WIDTH      windows whose first word is captured in cycle ``w + 1`` or later
+POINT_LENGTH    strobes stamped in cycle ``w - 1`` or later
+SETTLE_OUTPUTS  strobes stamped in cycle ``w - 1`` or later
+INSTANCE_ID     results that enter the chain output register at the edge that
+                ends cycle ``w + 1`` or later
+STROBE_DELAY    strobes high at strobe_in in cycle ``w - 3`` or later (below)
+==============  ==================================================================
+
+STROBE_DELAY selects its tap of the strobe delay line at once, so a strobe
+that is in the line can act twice or not at all. STROBE_DELAY is written
+only while disarmed, or when no strobe is high at strobe_in in cycles
+``w - 10`` to ``w - 4``.
 
 3.4 Clipping bits
 -----------------
@@ -248,6 +274,11 @@ Writes to CONTROL leave the bits as they are, so they can be read after the
 receiver is disarmed. sample_rst_n clears the bits, and outputs produced
 before or during that reset never set them afterwards. config_rst_n alone
 leaves them as they are.
+
+FIR2 outputs computed from a bank that is not laid out for the current L2
+(before the first swap after a sample-domain reset, and after a FIR2_LENGTH
+write until its bank is swapped in) may set FIR2_CLIPPED, so the host clears
+it after ACTIVE_BANK changes.
 
 4 Requests that meet
 ====================
@@ -293,3 +324,15 @@ result is dropped                                  that the host has not read; r
 write of 1 to a clipping bit at the edge at which  the bit stays 1, so a clear never hides a clip
 a counted output sets it (section 3.4)             that the host has not read
 =================================================  =================================================
+
+An event in cycle ``e`` acts on ABORT_COUNT, DROP_COUNT and DROPPED at the
+edge that ends cycle ``e``, and a read or write is in the cycle of the event
+if it is performed at that edge. An abort by a strobe stamped in cycle ``s``
+is counted in cycle ``s + 6``. Let ``y`` be the cycle in which the last
+sample of CIC block ``4 j_last`` is captured, where ``j_last`` is the last
+FIR2 output of the dropped point. The drop is counted in cycle
+``y + 2 L2 + 12R + 101`` if ``L2 <= 2GR - 8``. With a longer L2 it is counted
+in one of cycles ``y + 2 L2 + 12R + 101`` to ``y + 2 L2 + 12R + 109``, because
+the pass that computes ``j_last`` can start up to 8 cycles late
+(specification, section 4), and a read or write in that span may come before
+or after it.

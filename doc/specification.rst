@@ -52,8 +52,9 @@ and ``rhe(v, 0) = v``. ``sat24(v)`` clamps ``v`` to ``[-2^23, 2^23 - 1]``.
 
 Both ADC words are registered at the pins every cycle. A trigger that is high
 at ``trigger_in`` in cycle ``c`` acts on the ADC words captured in cycle
-``c + 3 + GATE_DELAY``. A trigger that arrives while an earlier one is still
-being delayed replaces it.
+``c + 3 + GATE_DELAY``. A trigger high in cycle ``c'`` replaces an earlier one
+of cycle ``c`` if ``c' < c + 3 + GATE_DELAY``, and leaves it in effect
+otherwise.
 
 The receiver is armed by writing CONTROL.ARM = 1 with a valid configuration
 (see the register description in the interface specification). The first
@@ -65,7 +66,7 @@ datapath is at rest and produces nothing.
 The trigger delay runs whether the receiver is armed or not, and ARM only
 qualifies the delayed trigger. A trigger that is high in cycle ``c``
 restarts the datapath if the write of ARM = 1 is performed at the edge that
-ends cycle ``c + 1 + GATE_DELAY`` or earlier, even if the trigger arrived
+ends cycle ``c + 2 + GATE_DELAY`` or earlier, even if the trigger arrived
 before that write. If the write is performed later, that trigger is lost and
 the next delayed trigger restarts the datapath.
 
@@ -77,9 +78,15 @@ The gate passes a sample or replaces both words by zero.
   ``GATE_WIDTH`` samples, starting with the sample that it acts on. A delayed
   trigger that lands inside a window starts a new window there.
 
-Writing CONTROL.ARM = 0 stops the datapath at once. A point in progress is
+A write of CONTROL.ARM = 0 performed at the edge that ends cycle ``w`` stops
+the datapath. STATUS.RUNNING stays 1 in cycle ``w + 1`` and is 0 from cycle
+``w + 2``, so an output produced in cycle ``w + 1`` still counts for the
+clipping bits (interface specification, section 3.4). A point in progress is
 dropped without a result and without counting an abort. Results already in
-the result buffer are kept and delivered.
+the result buffer are kept and delivered. A point whose last block was
+captured before the write, but whose result has not reached the buffer, may
+be delivered or lost, so the host disarms only after the result of its last
+point has arrived.
 
 Because every instance passes the trigger north one cycle after it enters, the
 chip sets ``GATE_DELAY`` to a base value plus ``3 - k`` in instance ``k``
@@ -211,11 +218,13 @@ PULSE_PERIOD and PULSE_DUTY writes (erratum 3, section 18.1).
 ----------
 
 A point strobe (``strobe_in``, delayed inside the instance by STROBE_DELAY
-cycles) that is high in cycle ``c`` is stamped with the CIC block ``b`` of the
-sample captured in cycle ``c + 3 + STROBE_DELAY``, the same alignment as the
-trigger. The chip sets STROBE_DELAY to ``3 - k`` in instance ``k``, so all four
-ports stamp a strobe with the same block. The strobe names the first FIR2
-output whose inputs reach that block, ``j0 = ceil(b / 4)``.
+cycles) that is high in cycle ``c`` is stamped in cycle
+``s = c + 3 + STROBE_DELAY`` with the CIC block ``b`` of the sample captured in
+that cycle, the same alignment as the trigger. A strobe stamped while the
+datapath is at rest is ignored. The chip sets STROBE_DELAY to ``3 - k`` in
+instance ``k``, so all four ports stamp a strobe with the same block. The
+strobe names the first FIR2 output whose inputs reach that block,
+``j0 = ceil(b / 4)``.
 
 * With no bank pending, the point is FIR2 outputs ``j0 + SETTLE_OUTPUTS`` to
   ``j0 + SETTLE_OUTPUTS + POINT_LENGTH``, that is ``POINT_LENGTH + 1``
@@ -263,10 +272,12 @@ subnormal or infinite results. A zero numerator gives +0.0 (0x00000000). If
 
 A result word holds ``real`` in bits 31 to 0 and ``imag`` in bits 63 to 32.
 Its tag holds INSTANCE_ID in bits 7 and 6 and, in bits 5 to 0, the number of
-own results that this instance delivered before it, modulo 64. The count
-restarts only at a sample-domain reset. Results wait in a 256-entry buffer. A
-result that finds the buffer full is dropped, counted in DROP_COUNT and flagged
-in STATUS.DROPPED.
+own results that this instance delivered before it, modulo 64. The tag takes
+INSTANCE_ID as it is when the result enters the chain output register. The
+count restarts only at a sample-domain reset. Results wait in a 256-entry
+buffer, and one more can wait in the chain output register, which
+RESULT_COUNT leaves out. A result that finds the buffer full is dropped,
+counted in DROP_COUNT and flagged in STATUS.DROPPED.
 
 3 MAC lanes and schedule
 ========================
@@ -351,9 +362,20 @@ STATUS.ACTIVE_BANK names the bank that passes read. The other is idle, and
 the generator writes it. When the generator finishes, that bank is pending. A
 strobe that finds a bank pending requests a swap at pass ``j0'``
 (section 2.9). A strobe that finds a swap already requested leaves that
-request as it is, since the earlier point counts on it. When that pass starts, the pending bank becomes active and the
-pending flag clears. A pulse-parameter write clears the pending flag and the
-requested swap in the cycle in which it lands.
+request as it is, since the earlier point counts on it. When that pass starts,
+the pending bank becomes active and the pending flag clears. A pulse-parameter
+write clears the pending flag and the requested swap in the cycle in which it
+lands. A restart cancels a requested swap, and the bank stays pending.
+
+Let ``y`` be the cycle in which the last sample of CIC block ``4(j0 + G - 1)``
+is captured. The pass for outputs ``j0`` to ``j0 + G - 1`` starts in cycle
+``y + 37`` if ``L2 <= 2GR - 8``. With a longer L2 the pass before it can delay
+it, and it starts in one of cycles ``y + 37`` to ``y + 45``. A swapping pass
+that starts in cycle ``t`` clears BANK_PENDING and changes ACTIVE_BANK at the
+edge that ends that cycle. A strobe stamped in cycle ``t - 2`` or earlier
+finds the bank pending, and a later one does not, which decides the first
+output of its point (section 2.9). With ``L2 > 2GR - 8``, a strobe stamped in
+cycles ``y + 36`` to ``y + 43`` may or may not find the bank pending.
 
 After reset neither bank holds coefficients. Results of points before the
 first swap are undefined. A bank is laid out for the L2 that the generator
@@ -416,6 +438,10 @@ sample_clk    8 ns   40 ns  everything but the register port interface
 config_clk    40 ns  40 ns  register port interface and its handshake
 ============  =====  =====  ===========================================
 
+config_clk may run at any period from 40 ns to 100 ns, and may stop while
+config_req and config_ack are low. The design is timed at 40 ns, and a longer
+period only adds margin.
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
 with scan_en on the test enable. They gate the combs, each lane's
 accumulators, the averager, the ratio unit, the generator and the register
@@ -429,9 +455,11 @@ synchronizer is behind the ``synchronizer`` wrapper.
 The sample-domain reset is synchronized on both edges. sample_rst_n passes
 through a two-flop synchronizer on sample_clk, and its output clears every
 sample-domain register, so that every register of the domain, the pin
-registers included, enters and leaves reset on the same clock edge. Nothing
-that feeds the chain, trigger or strobe pins can change between edges.
-sample_clk must run while sample_rst_n is low.
+registers included, enters and leaves reset on the same clock edge. The
+domain enters reset just after the second sample_clk edge that samples
+sample_rst_n low, and leaves it just after the second edge that samples it
+high. Nothing that feeds the chain, trigger or strobe pins can change between
+edges. sample_clk must run while sample_rst_n is low.
 
 The config-domain reset is asserted asynchronously and released through a
 two-flop synchronizer on config_clk.
@@ -1203,7 +1231,7 @@ clips, a FIR2 event taken on the FIR1 capture, a bit that no write clears and
 the release 1.0 order of the CIC tests were caught. A write of 1 to
 CIC_CLIPPED that also cleared FIR1_CLIPPED survived, and the case
 ``clip_clears`` (each bit cleared alone while the others are set) now catches
-it. Two mutations cannot be seen at the ports:
+it. Two mutations survived:
 
 * The ``running`` term of the CIC event in the front end removed. The input
   capture opens no gate and ends no CIC block before the restart, and every
@@ -1216,10 +1244,10 @@ it. Two mutations cannot be seen at the ports:
 * The ``running`` term of a lane group's FIR events removed. The group's
   pipeline is cleared one cycle after RUNNING falls, so without the term
   only an output completed in the cycle in which RUNNING falls, or the one
-  after it, would count. The interface leaves the cycle in which RUNNING falls
-  after a write of ARM = 0 open, and the register port's handshake cannot
-  place a read on that cycle, so no legal sequence at the ports can tell
-  the two apart.
+  after it, would count. A write of ARM = 0 performed at the edge that ends
+  cycle ``w`` clears RUNNING from cycle ``w + 2`` (section 2.2), so the
+  mutation shows at the ports only through a FIR output that clips in cycle
+  ``w + 2`` or ``w + 3``.
 
 15.3 Known weaknesses
 ---------------------
