@@ -272,8 +272,8 @@ foreach iterm [sram_clock_pins] {
 # config_clk insertion
 # ============================================================================
 
-# The placement estimate reads the config_clk tree about 0.4 ns early, so
-# the delay cells at its root are set again on the routed wires. A cell is
+# The placement estimate read the config_clk tree 0.09 ns early (run 23),
+# so the delay cells at its root are set again on the routed wires. A cell is
 # removed or added while the registers' mean misses ECO_CONFIG_TARGET by
 # more than half a cell, and cells are then swapped between the two delay
 # cells of one footprint while that brings the mean closer.
