@@ -22,6 +22,7 @@ module kinross_tb;
 
     real     sample_period = real_plusarg("period_ns=%f", 8.0);
     real     config_period = real_plusarg("config_ns=%f", 40.0);
+    real     run_config_period = config_period;
     real     config_offset = real_plusarg("config_offset_ns=%f", 7.1);
     realtime sample_rise_time = 0.0;
     realtime config_rise_time = 0.0;
@@ -312,6 +313,41 @@ module kinross_tb;
         config_rst_n = 1'b1;
     endtask
 
+    // config_ack may not rise from the fall of sample_rst_n until the second
+    // sample edge that samples it high, when the domain leaves reset. The
+    // reset runs judge a rise themselves, so as to name the access.
+    bit      sample_domain_held = 1'b0;
+    int      release_edges = 0;
+    realtime sample_fall_time = -1.0;
+    realtime ack_rise_time = -1.0;
+    int      ack_rises = 0;
+    int      ack_rises_held = 0;
+    bit      ack_judged_by_run = 1'b0;
+
+    always @(negedge sample_rst_n) begin
+        sample_domain_held = 1'b1;
+        sample_fall_time = $realtime;
+        release_edges = 0;
+    end
+
+    always @(posedge sample_clk)
+        if (sample_domain_held && sample_rst_n === 1'b1) begin
+            release_edges++;
+            if (release_edges >= 2)
+                sample_domain_held = 1'b0;
+        end
+
+    always @(posedge config_ack) begin
+        ack_rise_time = $realtime;
+        ack_rises++;
+        if (master.enabled && sample_domain_held) begin
+            ack_rises_held++;
+            if (!ack_judged_by_run)
+                bench_fail($sformatf("register port: config_ack rose %0.3f ns after sample_rst_n fell, with the sample domain in reset",
+                                     $realtime - sample_fall_time));
+        end
+    end
+
     // Both resets are asserted together after a few edges of either clock,
     // so that every reset synchronizer output falls, and for exactly their
     // minimum lengths when the run starts from a random state.
@@ -430,6 +466,7 @@ module kinross_tb;
     record_t  resets [$];
     longint   marks [int];
     longint   point_cycles [$];
+    longint   point_outputs [$];
     int       first_candidate [$];
     int       candidate_count [$];
     result_t  candidates [$];
@@ -659,6 +696,7 @@ module kinross_tb;
         trigger_cycles.delete();
         strobe_cycles.delete();
         point_cycles.delete();
+        point_outputs.delete();
         case_clips.delete();
         actions.delete();
         probes.delete();
@@ -686,8 +724,11 @@ module kinross_tb;
                 end
                 RECORD_TRIGGER: trigger_cycles.push_back(longint'(record[63:0]));
                 RECORD_STROBE:  strobe_cycles.push_back(longint'(record[63:0]));
+                // Capture of the point's last block, and the cycle in which
+                // its last output is produced where the case gives it
                 RECORD_POINT: begin
-                    point_cycles.push_back(longint'(record[63:0]));
+                    point_cycles.push_back(longint'(record[31:0]));
+                    point_outputs.push_back(longint'(record[63:32]));
                     first_candidate.push_back(candidates.size());
                     candidate_count.push_back(0);
                 end
@@ -830,6 +871,14 @@ module kinross_tb;
             bench_fail($sformatf("%s: point %0d has no expected value for bank set %0d",
                                  segment_name, point, candidate));
         expected = candidates[first_candidate[point] + candidate];
+        if (word.cycle - origin <= point_cycles[point])
+            bench_fail($sformatf("%s: point %0d: data 0x%016h tag 0x%02h left in cycle %0d, before the point's last block is captured in cycle %0d",
+                                 segment_name, point, word.data, word.tag, word.cycle - origin,
+                                 point_cycles[point]));
+        if (word.cycle - origin <= point_outputs[point])
+            bench_fail($sformatf("%s: point %0d: data 0x%016h tag 0x%02h left in cycle %0d, before the point's last output is produced in cycle %0d",
+                                 segment_name, point, word.data, word.tag, word.cycle - origin,
+                                 point_outputs[point]));
         if (word.data !== expected.data || word.tag !== expected.tag)
             bench_fail($sformatf("%s: point %0d (cycle %0d): expected data 0x%016h tag 0x%02h, seen data 0x%016h tag 0x%02h",
                                  segment_name, point, word.cycle - origin, expected.data,
@@ -1377,16 +1426,6 @@ module kinross_tb;
     localparam int KIND_SAMPLE = 2;
     localparam int KIND_BOTH   = 3;
 
-    // Sample edge that first follows a time
-    function automatic realtime next_sample_edge(realtime moment);
-        realtime moment_edge = sample_rise_time;
-        while (moment_edge > moment)
-            moment_edge -= sample_period;
-        while (moment_edge <= moment)
-            moment_edge += sample_period;
-        return moment_edge;
-    endfunction
-
     task automatic reset_episode(int kind, bit write, int position);
         logic [31:0] previous = 32'(16'h0101 + random_below(16'hFE00));
         logic [31:0] value    = 32'(16'h0100 + random_below(16'hFE00)) ^ 32'h0000_8000;
@@ -1395,6 +1434,8 @@ module kinross_tb;
         realtime     edge0;
         realtime     assert_time;
         realtime     ack_time = 0.0;
+        int          rises;
+        int          rises_held;
         bit          completed;
         bit          finished_before;
         bit          allow_previous = 1'b0;
@@ -1412,6 +1453,9 @@ module kinross_tb;
         wait_cycles(random_below(7));
 
         // Position counts cycles of the reset's own clock from edge 0
+        rises = ack_rises;
+        rises_held = ack_rises_held;
+        ack_judged_by_run = 1'b1;
         fork
             master.access(write, GATE_WIDTH, value, read_data, completed);
             begin
@@ -1429,9 +1473,12 @@ module kinross_tb;
             end
         join
         if (completed)
-            ack_time = master.edge_times[master.edge_times.size() - 1];
+            ack_time = ack_rise_time;
         finished_before = completed && ack_time < assert_time;
         wait_cycles(longint'(6 * config_period / sample_period));
+        rises = ack_rises - rises;
+        rises_held = ack_rises_held - rises_held;
+        ack_judged_by_run = 1'b0;
         master.read(GATE_WIDTH, final_value);
         expect_register(CONTROL, kind == KIND_CONFIG ? 32'h0000_0002 : 32'h0, "no stray write after a reset");
 
@@ -1454,22 +1501,18 @@ module kinross_tb;
                 bench_fail({what, ": config_ack rose after config_rst_n"});
             allow_reset = 1'b1;
         end else begin
-            // The sample side performs the access on the third sample edge
-            // after edge 1, and a reset holds from the second edge after its
-            // assertion. One edge either side of that counts as undecided.
-            realtime perform;
-            realtime hold;
-            bit      early;
-            perform = next_sample_edge(edge0 + config_period) + 2 * sample_period;
-            hold    = next_sample_edge(assert_time) + sample_period;
-            early   = hold < perform - sample_period / 2;
+            // Caught before config_ack, so performed after the reset
             if (!completed)
                 bench_fail({what, ": config_ack never rose"});
-            allow_new            = write;
-            allow_reset          = !write || !early;
-            read_may_be_reset    = 1'b1;
-            read_may_be_previous = !early;
+            allow_new         = write;
+            allow_reset       = !write;
+            read_may_be_reset = 1'b1;
         end
+        if (rises > 1 || (kind == KIND_SAMPLE && rises != 1))
+            bench_fail($sformatf("%s: config_ack rose %0d times", what, rises));
+        if (rises_held != 0)
+            bench_fail($sformatf("%s: config_ack rose %0.3f ns after sample_rst_n fell, with the sample domain in reset",
+                                 what, ack_time - assert_time));
         if (!write && completed
             && !((read_may_be_previous && read_data === previous) || (read_may_be_reset && read_data === 0)))
             bench_fail($sformatf("%s: read returned 0x%08h (before 0x%08h)", what, read_data,
@@ -1480,6 +1523,99 @@ module kinross_tb;
                                  what, final_value, previous, value));
     endtask
 
+    // A write or read of NCO_FREQUENCY with sample_rst_n falling `offset`
+    // sample cycles after the edge that performs the access. Edge 1 is placed
+    // 2 ns after a sample edge and the reset falls 4 ns into its cycle, so
+    // no edge of either clock at 40 or 100 ns lies within 2 ns of it.
+    task automatic caught_access(bit write, int offset);
+        logic [31:0] value;
+        logic [31:0] read_data;
+        logic [31:0] final_value;
+        logic [31:0] expected;
+        longint      perform_edge;
+        realtime     edge1;
+        realtime     fall;
+        realtime     release_time;
+        realtime     ack_time;
+        int          rises;
+        int          rises_held;
+        bit          completed;
+        bit          caught;
+        string       what;
+
+        random_state = xorshift32(random_state);
+        value = random_state | 32'h0000_0100;
+        what = "read";
+        if (write)
+            what = "write";
+        what = $sformatf("%s of NCO_FREQUENCY at config_clk %0.0f ns, sample_rst_n falling %0d cycles after the perform edge",
+                         what, config_period, offset);
+        if (!write)
+            write_register(NCO_FREQUENCY, value);
+
+        // Edges of the access and of the reset
+        perform_edge = edge_after($realtime + 4 * config_period + 3 * sample_period);
+        edge1 = edge_time(perform_edge) - 3 * sample_period + 2.0;
+        fall = edge_time(perform_edge) + offset * sample_period + 4.0;
+        release_time = fall + (SAMPLE_RESET_CYCLES + 1.5) * sample_period;
+        config_hold_until = edge1 - 2 * config_period;
+
+        rises = ack_rises;
+        rises_held = ack_rises_held;
+        ack_judged_by_run = 1'b1;
+        fork
+            master.access(write, NCO_FREQUENCY, write ? value : 32'h0, read_data, completed);
+            begin
+                #(fall - $realtime);
+                pulse_sample_reset(SAMPLE_RESET_CYCLES * sample_period);
+            end
+        join
+        wait_cycles(3);
+        rises = ack_rises - rises;
+        rises_held = ack_rises_held - rises_held;
+        ack_judged_by_run = 1'b0;
+        ack_time = ack_rise_time - edge1;
+        caught = completed && fall < ack_rise_time;
+
+        // Handshake
+        if (!completed)
+            bench_fail({what, ": access cut short"});
+        if (master.edge_times[1] < edge1 - 0.01 || master.edge_times[1] > edge1 + 0.01)
+            bench_fail($sformatf("%s: edge 1 at %0.3f ns, placed at %0.3f ns", what,
+                                 master.edge_times[1], edge1));
+        if (rises != 1)
+            bench_fail($sformatf("%s: config_ack rose %0d times", what, rises));
+        if (rises_held != 0)
+            bench_fail($sformatf("%s: config_ack rose %0.3f ns after edge 1, between the fall of sample_rst_n at %0.3f ns and the sample domain leaving reset at %0.3f ns",
+                                 what, ack_time, fall - edge1, release_time - edge1));
+
+        // A caught read returns the value after the reset, a caught write
+        // is performed after it, and the reset clears an access that came
+        // before it
+        if (!write) begin
+            expected = caught ? 32'h0 : value;
+            if (read_data !== expected)
+                bench_fail($sformatf("%s: read returned 0x%08h with config_ack %0.3f ns after edge 1, expected 0x%08h (written 0x%08h)",
+                                     what, read_data, ack_time, expected, value));
+        end
+        master.read(NCO_FREQUENCY, final_value);
+        expected = write && caught ? value : 32'h0;
+        if (final_value !== expected)
+            bench_fail($sformatf("%s: NCO_FREQUENCY reads 0x%08h after the reset with config_ack %0.3f ns after edge 1, expected 0x%08h",
+                                 what, final_value, ack_time, expected));
+    endtask
+
+    // Every cycle from three before the perform edge to three after edge 4,
+    // where config_ack rises without a reset
+    task automatic caught_access_sweep(real period);
+        int last_offset;
+        config_period = period;
+        last_offset = int'($ceil((3 * period - 2.75 * sample_period) / sample_period)) + 3;
+        for (int write = 1; write >= 0; write--)
+            for (int offset = -3; offset <= last_offset; offset++)
+                caught_access(write, offset);
+    endtask
+
     task automatic run_resets();
         // From the random power-up state, both at their minimum lengths
         check_reset_values("reset from a random state");
@@ -1488,6 +1624,9 @@ module kinross_tb;
         chain.ready_percent = 80;
         chain.ready_burst = 3;
         pin_noise = 1'b1;
+        caught_access_sweep(40.0);
+        caught_access_sweep(100.0);
+        config_period = run_config_period;
         for (int write = 1; write >= 0; write--) begin
             for (int position = -1; position <= 6; position++)
                 reset_episode(KIND_CONFIG, write, position);
@@ -1659,6 +1798,13 @@ module kinross_tb;
         if (!marks.exists(MARK_ABORTS))
             bench_fail("strobes_queued: no abort count in the case");
         expect_register(ABORT_COUNT, 32'(marks[MARK_ABORTS]), "aborts with a point in the pipeline");
+
+        // An abort in the cycle before the aborted point's first output is released
+        write_register(ABORT_COUNT, 0);
+        run_segment("strobes_replace");
+        if (!marks.exists(MARK_ABORTS))
+            bench_fail("strobes_replace: no abort count in the case");
+        expect_register(ABORT_COUNT, 32'(marks[MARK_ABORTS]), "abort before the first release");
     endtask
 
     // ========================================================================

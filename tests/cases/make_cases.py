@@ -196,6 +196,7 @@ class Segment:
         self.arm_edge = None
         self.follows_bank = True
         self.probes = []
+        self.timed = False
 
     @property
     def ratio(self):
@@ -216,6 +217,12 @@ class Segment:
 
     def block_end_cycle(self, block):
         return self.restart + block * self.ratio + self.ratio - 1
+
+    def output_cycle(self, output):
+        """Cycle in which FIR2 output `output` is produced."""
+        _, fir2 = model.schedule.output_cycles(self.ratio, self.config["fir2_length"], LANES,
+                                               0, output + 1)
+        return self.restart + fir2[output]
 
     def register_writes(self):
         config = self.config
@@ -347,7 +354,9 @@ class Segment:
             records.append((RECORD_PROBE, kind, expected, (cycle << 32) | (offset & 0xFFFFFFFF)))
         for index, point in enumerate(points):
             last_output = point["start"] + point["length"] - 1
-            records.append((RECORD_POINT, 0, index, self.block_end_cycle(4 * last_output)))
+            produced = self.output_cycle(last_output) if self.timed else 0
+            records.append((RECORD_POINT, 0, index,
+                            (produced << 32) | self.block_end_cycle(4 * last_output)))
             for candidate, (tag, data) in enumerate(point.get("candidates", [(point["tag"],
                                                                              point["data"])])):
                 records.append((RECORD_RESULT, tag, candidate, data))
@@ -461,6 +470,10 @@ def chain():
     return [segment, merge]
 
 
+REPLACE_BLOCK = 592
+REPLACE_GAP   = 306
+
+
 def strobes():
     segments = []
     tag_base = 0
@@ -507,6 +520,19 @@ def strobes():
     queued.strobe_at(block)
     segments.append(queued)
 
+    # A point strobed on a pass boundary and aborted 306 cycles later, when
+    # the new point replaces it just before its first output is released
+    replace = Segment("strobes_replace", {"instance_id": 1, "point_length": 11,
+                                          "settle_outputs": 1},
+                      kept_bank=None, adc=(ADC_XORSHIFT, 0x5A17C0DE))
+    replace.strobe_at(32)
+    aborted = replace.strobe_at(REPLACE_BLOCK)
+    later = replace.strobe_at(REPLACE_BLOCK + REPLACE_GAP // replace.ratio,
+                              within=REPLACE_GAP % replace.ratio)
+    assert later - aborted == REPLACE_GAP
+    replace.timed = True
+    segments.append(replace)
+
     active = None
     for segment in segments:
         if segment.kept_bank is None and segment.pulse is None:
@@ -517,6 +543,9 @@ def strobes():
     assert all(point["data"] == (model.QUIET_NAN << 32 | model.QUIET_NAN) for point in nan.points)
     assert len(queued.points) == 10 and queued.result["aborts"] == 8
     queued.marks = [(MARK_ABORTS, queued.result["aborts"])]
+    assert replace.result["aborts"] == 1 and len(replace.points) == 2
+    assert (replace.points[1]["start"], replace.points[1]["length"]) == (159, 12)
+    replace.marks = [(MARK_ABORTS, replace.result["aborts"])]
     return segments
 
 
