@@ -123,3 +123,18 @@ scheme = "reset"
 from   = ["sample_rst_n", "config_rst_n"]
 modes  = ["func"]
 reason = "reset pins, each released through its own two-flop synchronizer; sample_rst_n also clears the acknowledge synchronizer on config_clk, whose input is low when the pin releases it"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Release 1.4's register port and point control, each of which the bench
+# must catch: a write lost to a sample-domain reset, and a new point that
+# starts at the aborted point's first output
+[[fault]]
+patch = "tests/faults/register_port_release_1_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/point_control_release_1_4.patch"
+fails = "bench"
