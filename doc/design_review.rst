@@ -489,3 +489,74 @@ release 1.4.
        traces every move beyond 5 ps outside the touched cones.
      - the frozen item in the release run (run 21), and the endpoint report
        and trace (run 20)
+
+7 Release 1.5
+=============
+
+Release 1.4's register port was read against the interface specification's
+handshake and reset outcomes at config_clk periods of 40 to 100 ns, its
+point control against the specification's rules for aborts, and the clock
+check against the insertion window. Three faults were shown, each with a
+failing case, and release 1.5 fixes them in a new layout. Reading the fix of
+the register port showed one more case, which stays as a known weakness.
+The findings are listed below with the fix and the test or run that covers
+each. Run 24 is the release run of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A sample-domain reset after the sample side performs an access and
+       before config_ack rises clears the written register and the
+       acknowledge level, but the config side's synchronizer still holds
+       the level. config_ack rises, during the reset at 40 ns, and the
+       write is lost.
+     - serious
+     - sample_rst_n clears the acknowledge synchronizer from its pin, the
+       request level stays high until the sample side performs the access
+       again after the reset, and the read data is taken at every edge until
+       config_ack rises. Interface 3.2 gives the new outcomes.
+     - the resets run's sweep of a minimum-length sample_rst_n over every
+       cycle from the perform edge to config_ack, for a write and a read,
+       at config_clk 40 and 100 ns, which fails on release 1.4's RTL (run
+       23), and the bench's check that config_ack never rises while the
+       sample domain is in reset
+   * - 38
+     - A fall of sample_rst_n inside the setup window of the edge at which
+       config_ack would rise reaches config_ack and the request level by
+       separate paths.
+     - minor
+     - Each outcome of the two registers is safe but one: a request kept
+       with config_ack falls at the next edge, and at config_clk periods
+       above 64 ns the sample side can perform that access once more after
+       its reset. Listed as a known weakness (specification, section 15.3).
+     - reading of the RTL; the bench cannot place a reset inside a setup
+       window
+   * - 39
+     - An abort whose replace lands in the cycle before a release of the
+       aborted point's first output leaves head_due set from the old head,
+       and the new point starts summing at that output.
+     - serious
+     - head_due compares the released count, head and queue of the next
+       edge, so every push, replace and pop that changes the head is
+       compared with its own first output. The compare holds in every
+       cycle, by an assertion.
+     - the strobes run's case ``strobes_replace`` (the second strobe 306
+       cycles after one on a pass boundary), which fails on release 1.4's
+       RTL (run 23), and the assertion ``head_due_matches``
+   * - 40
+     - config_clk reached its registers 1.11 to 1.13 ns after the pin at the
+       slow corner, outside the insertion window, while the clock check
+       held the window for sample_clk alone and the documents claimed it
+       for every sink.
+     - moderate
+     - Delay cells at the config_clk root, set at the tree and again on the
+       routed wires, and the clock check holds the window for both clocks.
+     - the clock check at the slow corner in both modes (run 23: config_clk
+       2.538 to 2.578 ns)

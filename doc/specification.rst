@@ -751,9 +751,9 @@ inputs (section 5).
 13 Layout flow
 ==============
 
-Release 1.3 is built by ``make final`` from the committed files, one stage
+Release 1.5 is built by ``make final`` from the committed files, one stage
 after the other, and every stage saves its checkpoint as a database and a
-DEF under build/kinross_1_3/. A later change restarts at the first stage
+DEF under build/kinross_1_5/. A later change restarts at the first stage
 whose inputs it touches. The stages and their scripts (under flow/) are
 listed below.
 
@@ -772,9 +772,10 @@ Stage       Script              Work
                                 reset trees (reset_tree.tcl), the config
                                 reset's delay cell, repair, legal placement
 4_cts       cts.tcl             clock gates moved to their registers, trunk,
-                                spine and quarters of sample_clk, trees, SRAM
-                                clock chains (sram_clock.tcl), spare flops made
-                                dont_touch, timing repair
+                                spine and quarters of sample_clk, trees, delay
+                                cells at the config_clk root, SRAM clock chains
+                                (sram_clock.tcl), spare flops made dont_touch,
+                                timing repair
 5_1_grt     global_route.tcl    diodes at the SRAM pins, global route, quarter
                                 balance and SRAM chains on the global routes,
                                 repair with margins and wires of at most
@@ -782,7 +783,8 @@ Stage       Script              Work
 5_2_drt     route.tcl           detailed route, which must end with no violation
 5_3_eco     clock_eco.tcl       clock balance, leaf sizes for power, SRAM
                                 chains aimed again (sizes, a step buffer),
-                                setup repair, power recovery and hold repair
+                                config_clk delay cells set again, setup
+                                repair, power recovery and hold repair
                                 on the routed block at sign-off's corner RC,
                                 changed nets routed again
 6_final     finish.tcl          fill cells, supply connections, netlist; GDS
@@ -830,22 +832,38 @@ launch sized again. The
 trunk, spine, quarter roots and the SRAM chains' other cells are placed by
 hand and stay.
 
+config_clk reaches its 84 registers through a small tree at the east edge,
+0.7 ns after the pin on the placement estimate, so delay cells
+(``sg13g2_dlygate4sd1_1``) go in at its root, beside the pin, until the
+registers' mean at the slow corner reaches ``CTS_CONFIG_TARGET`` (2.32 ns).
+Each cell adds about 0.2 ns, and the tree stage ends up to one cell above
+the target. The clock balance stage reads the mean again on the routed
+wires, removes or adds a cell while it misses ``ECO_CONFIG_TARGET`` (2.45
+ns, the middle of the insertion window) by more than half a cell, and then
+swaps cells between ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``,
+which share a footprint, while that brings it closer. Both clocks' insertion
+then lies inside the window of 2.2 to 2.7 ns, which the clock check holds at
+the slow corner for each. The delay cells are common to every config_clk
+path, so they cost no slack inside the domain, and the port budgets count
+from the registers' mean arrival.
+
 The checks that read the layout run after it: ``make check-floorplan`` on
 the placed design, ``make check_clocks`` and ``make report-resets`` at every
 corner and mode, ``make scan``, ``make views``, ``make check-views`` and
 ``make compare-views``, and the timing of two abutted instances on the
 models (``make abutment``) and flat.
 
-Releases 1.0 and 1.1 are rebuilt from their own commits. ``make
-rebuild-1.0`` unpacks commit 7887d3a and ``make rebuild-1.1`` commit a48cd6b,
-the last before release 1.2's changes, into build/rebuild_1_0/ and
-build/rebuild_1_1/, and makes each there with that commit's scripts. The
-final DEF is then compared with the SHA-256 digest committed in
-flow/releases/, which is that of run 09 for release 1.0 and run 10 for
-release 1.1. Release 1.1's rebuild makes release 1.0's layout first, because
-its ECO starts from it, and compares both. In a checkout without that
-history the target fails with a message. Both rebuilds reproduced their DEFs
-byte for byte in run 12.
+The earlier releases are rebuilt from their own commits. ``make
+rebuild-1.0`` unpacks commit 7887d3a, ``make rebuild-1.1`` commit a48cd6b,
+the last before release 1.2's changes, ``make rebuild-1.2`` commit 3364886,
+and ``make rebuild-1.3`` and ``make rebuild-1.4`` commit dd38737, the last
+that built releases 1.3 and 1.4, into build/rebuild_1_0/ and so on, and
+makes each there with that commit's scripts. The final DEF is then compared
+with the SHA-256 digest committed in flow/releases/, which is that of run 09
+for release 1.0, run 10 for release 1.1, run 14 for release 1.2, run 18 for
+release 1.3 and run 21 for release 1.4. The rebuilds of releases 1.1 and 1.4
+make the layout that their ECO starts from first, and compare both. In a
+checkout without that history the target fails with a message.
 
 13.1 Spare cells
 ----------------
@@ -1152,12 +1170,13 @@ reset report                ``make report-resets``          recovery and removal
 ECO checks                  ``make RELEASE=1.4 eco-fails``  release 1.4's patched DEF against release
                                                             1.3's, byte for byte outside the touched
                                                             nets, each check failing on a damaged input
-                                                            (section 18.3)
+                                                            (section 18.3), at commit dd38737
 mask list                   ``make RELEASE=1.4 mask-list``  no base layer differs between the GDS of
-                                                            releases 1.3 and 1.4 (section 18.4)
+                                                            releases 1.3 and 1.4 (section 18.4), at
+                                                            commit dd38737
 endpoint trace              ``make RELEASE=1.4              every endpoint that moved by more than 5 ps
                             endpoint-trace``                outside the touched cones traced to a coupled
-                                                            net (section 18.4)
+                                                            net (section 18.4), at commit dd38737
 ==========================  ==============================  ==============================================
 
 15.1 Clipping runs
@@ -1262,6 +1281,15 @@ The weaknesses below are known and left as they are.
 * Release 1.2's worst setup slack at the slow corner is +0.471 ns, below
   release 1.0's +0.533 ns, which the plan of release 1.2 took as its aim.
   The paths are given in section 16.1.
+* A fall of sample_rst_n inside the setup window of the config_clk edge at
+  which config_ack would rise reaches config_ack and the request level by
+  separate paths, so each register may take either side of the edge. A
+  request level lost without config_ack is issued again at the next edge,
+  and one kept with config_ack falls at the next edge. In the second case,
+  at config_clk periods above 64 ns, the sample side can leave reset while
+  the request is still high and perform the access once more after
+  config_ack has risen. The bench cannot place a reset inside a setup
+  window, and this case was found by reading the RTL.
 * Release 1.0 scaled resistance and capacitance together by 1.11, 1.00 and
   0.89 for its corners, and its typical view came out at 0.90 of nominal,
   because the scaling steps of its extraction compounded. Release 1.0 stays
@@ -1535,10 +1563,11 @@ release 1.3's final layout, whose base masks are made. Every cell, its
 master, place and orientation, the fill and the power grid stay as they
 are, and so do the clock tree, the outline, the pins and every net that the
 fix does not touch. Two spare mux2 cells of group 10 are rewired onto four
-existing signal nets, and two new nets drive the registers' D pins. Main's
-RTL, testbench and cases stay release 1.3's. Release 1.4's change to them
-is the patch in eco/, which make applies to a copy under build/, as for
-release 1.1.
+existing signal nets, and two new nets drive the registers' D pins. Release
+1.4's change to release 1.3's RTL, testbench and cases is the patch in eco/,
+which the main sources have taken since release 1.5. The ECO stage and its
+checks run at commit dd38737, where make applies the patch to a copy under
+build/ (``make rebuild-1.4``).
 
 18.1 Errata of release 1.3
 --------------------------
