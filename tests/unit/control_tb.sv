@@ -111,20 +111,21 @@ module control_tb;
     logic [L1*18-1:0]    fir1_coefficients;
 
     register_port port (
-        .config_clock   (config_clk),
-        .config_reset_n (config_reset_n),
-        .config_req     (config_req),
-        .config_write   (config_write),
-        .config_addr    (config_addr),
-        .config_wdata   (config_wdata),
-        .config_ack     (config_ack),
-        .config_rdata   (config_rdata),
-        .request        (request),
-        .held_write     (held_write),
-        .held_address   (held_address),
-        .held_wdata     (held_wdata),
-        .acknowledge    (acknowledge),
-        .read_data      (read_data)
+        .config_clock       (config_clk),
+        .config_reset_n     (config_reset_n),
+        .sample_reset_pin_n (sample_rst_n),
+        .config_req         (config_req),
+        .config_write       (config_write),
+        .config_addr        (config_addr),
+        .config_wdata       (config_wdata),
+        .config_ack         (config_ack),
+        .config_rdata       (config_rdata),
+        .request            (request),
+        .held_write         (held_write),
+        .held_address       (held_address),
+        .held_wdata         (held_wdata),
+        .acknowledge        (acknowledge),
+        .read_data          (read_data)
     );
 
     register_file #(.LANES(LANES)) registers (
@@ -292,7 +293,8 @@ module control_tb;
             pulse_writes <= pulse_writes + 1;
         end
         pulse_expected <= sample_reset_n && registers.perform && held_write
-                       && (held_address == PULSE_PERIOD || held_address == PULSE_DUTY);
+                       && (held_address == PULSE_PERIOD || held_address == PULSE_DUTY
+                           || (held_address == FIR2_LENGTH && !registers.arm));
     end
 
     // Performs seen by the time config_ack rises, to tell which one it reports
@@ -456,7 +458,8 @@ module control_tb;
                 pulses = pulse_writes;
                 write_register(map[r].address, pattern);
                 expect_register(map[r].address, pattern & map[r].mask, "write and read back");
-                if ((map[r].address == PULSE_PERIOD || map[r].address == PULSE_DUTY) != (pulse_writes == pulses + 1)
+                if ((map[r].address == PULSE_PERIOD || map[r].address == PULSE_DUTY || map[r].address == FIR2_LENGTH)
+                    != (pulse_writes == pulses + 1)
                     || pulse_writes > pulses + 1) begin
                     $display("ERROR pulse_write count %0d after write to %h", pulse_writes - pulses, map[r].address);
                     errors++;
@@ -633,7 +636,9 @@ module control_tb;
         write_register(STATUS, 32'h0000_8000);
         inject_drop = 1'b0;
         expect_register(DROP_COUNT, 32'h1, "write wins over a drop");
-        expect_register(STATUS, 32'h0, "clear wins over a drop");
+        expect_register(STATUS, 32'h0000_8000, "a drop wins over a clear of DROPPED");
+        write_register(STATUS, 32'h0000_8000);
+        expect_register(STATUS, 32'h0, "DROPPED cleared");
     endtask
 
     // ------------------------------------------------------------------------
