@@ -12,7 +12,10 @@ and via layers. Its changes rewire spare cells, which are placed with
 their inputs on tie-lo cells and their outputs open, onto existing nets.
 The ECO stage applies an edit list to release 1.3's final DEF, routes only
 the nets that the edits touch, and writes a patched DEF in which every
-other byte is the start's.
+other byte is the start's. Release 1.5 is a new layout and needs no ECO, so
+the stage's make targets run at commit dd38737 (``make rebuild-1.4``
+builds release 1.4 from it), and its scripts stay in flow/ as the record of
+the change.
 
 1 Method
 ========

@@ -1665,3 +1665,78 @@ and fast corners in both modes, and the trace finds, for every endpoint
 that moved by more than 5 ps outside the fan-out of the touched nets, a net
 on its paths, or on a side input of a path cell, whose capacitance changed
 by coupling to the new or removed wiring.
+
+19 Release 1.5
+==============
+
+Release 1.5 mends two faults of release 1.4's RTL and brings config_clk's
+insertion delay into the window of section 6.1's clocks. The RTL changes,
+so release 1.5 is a new layout by the flow of section 13, from synthesis to
+GDS, on release 1.0's outline, pins and pin order. The main sources hold
+release 1.4's RTL, model, testbench and cases with both mends, and the
+testbench has a case for each that fails on release 1.4's RTL.
+
+19.1 Register port and sample-domain reset
+------------------------------------------
+
+Release 1.4's config side completed an access on the synchronized
+acknowledge level and lowered the request level at the same edge. A
+sample-domain reset after the sample side had performed the access, and
+before config_ack rose, cleared the written register and the acknowledge
+level, but the config side's synchronizer still carried the level. config_ack
+rose, during the reset at 40 ns, and the write was lost. In release 1.5,
+sample_rst_n clears the acknowledge synchronizer straight from the pin
+(section 6.2). config_ack then rises only for a level that the sample side
+raised after the last reset, and the request level stays high until then,
+so the sample side performs the access again after the reset. The read data
+is taken at every config_clk edge while the request waits, so config_ack
+alone decides on the access. The interface specification's section 3.2
+gives the outcomes.
+
+The resets run of the testbench puts a sample_rst_n of the minimum length
+in every sample_clk cycle from three before the perform edge to three after
+the edge at which config_ack rose in release 1.4, for a write and a read, at
+config_clk periods of 40 ns and 100 ns. On release 1.4's RTL the write was
+lost at offsets 2 to 11 (40 ns) and 24 to 34 (100 ns), and the read
+returned the value from before the reset at offsets 1 to 11 and 22 to 34.
+The first failing line was ``write of NCO_FREQUENCY at config_clk 40 ns,
+sample_rst_n falling 2 cycles after the perform edge: NCO_FREQUENCY reads
+0x00000000 after the reset with config_ack 120.000 ns after edge 1``. A
+monitor in every run fails if config_ack rises while the sample domain is in
+reset.
+
+19.2 Replace at the head's first output
+---------------------------------------
+
+Point control compares the released output count with the first output of
+the queue's head a cycle ahead, in a register (head_due). In release 1.4 the
+compare read the current head, and a replace of the only queued point by an
+abort in the cycle before a release of the aborted point's first output
+left head_due set for the new head. The new point then summed from the
+aborted point's first output (149 for 159 in the failing case). In release
+1.5 the compare takes the released count, the head and the queue that the
+next edge gives, so a push, replace or pop that changes the head is
+compared with its own first output, and an assertion holds the compare in
+every cycle. The strobes run's case ``strobes_replace`` (R = 8, L2 = 64,
+SETTLE_OUTPUTS = 1, POINT_LENGTH = 11, a strobe on a pass boundary and a
+second one 306 cycles later) failed on release 1.4's RTL with ``point 1:
+data 0x3f61cb6a3fbfa248 tag 0x78 left in cycle 5530, before the point's
+last output is produced in cycle 5724``.
+
+19.3 config_clk insertion
+-------------------------
+
+The requirement's insertion window of 2.2 to 2.7 ns names no clock, and
+release 1.3's layout, which release 1.4 keeps, reached the config_clk
+registers 1.108 to 1.128 ns after the pin at the slow corner. The clock
+check held the window for sample_clk alone. Release 1.5 puts delay cells at
+the config_clk root (section 13), and the clock check holds the window for
+both clocks.
+
+19.4 Sign-off
+-------------
+
+signoff/kinross_1_5.toml includes the locked limits unchanged, freezes
+ports, pins, pin order and outline against the committed start DEF, and
+sets the goal of at most 125 mW. It plants release 1.4's register port and
+point control (tests/faults/) as faults that the bench must catch.
