@@ -330,8 +330,8 @@ edge that ends cycle ``e``, and a read or write is in the cycle of the event
 if it is performed at that edge. An abort by a strobe stamped in cycle ``s``
 is counted in cycle ``s + 6``. Let ``y`` be the cycle in which the last
 sample of CIC block ``4 j_last`` is captured, where ``j_last`` is the last
-FIR2 output of the dropped point. The drop is counted in cycle
-``y + 2 L2 + 12R + 101`` if ``L2 <= 2GR - 8``. With a longer L2 it is counted
+FIR2 output of the dropped point. At LANES = 16 (G = 4), the drop is counted
+in cycle ``y + 2 L2 + 12R + 101`` if ``L2 <= 2GR - 8``. With a longer L2 it is counted
 in one of cycles ``y + 2 L2 + 12R + 101`` to ``y + 2 L2 + 12R + 109``, because
 the pass that computes ``j_last`` can start up to 8 cycles late
 (specification, section 4), and a read or write in that span may come before

@@ -368,8 +368,8 @@ write clears the pending flag and the requested swap in the cycle in which it
 lands. A restart cancels a requested swap, and the bank stays pending.
 
 Let ``y`` be the cycle in which the last sample of CIC block ``4(j0 + G - 1)``
-is captured. The pass for outputs ``j0`` to ``j0 + G - 1`` starts in cycle
-``y + 37`` if ``L2 <= 2GR - 8``. With a longer L2 the pass before it can delay
+is captured. At LANES = 16, the pass for outputs ``j0`` to ``j0 + G - 1``
+starts in cycle ``y + 37`` if ``L2 <= 2GR - 8``. With a longer L2 the pass before it can delay
 it, and it starts in one of cycles ``y + 37`` to ``y + 45``. A swapping pass
 that starts in cycle ``t`` clears BANK_PENDING and changes ACTIVE_BANK at the
 edge that ends that cycle. A strobe stamped in cycle ``t - 2`` or earlier
