@@ -227,3 +227,24 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,885,558
+   * - 22
+     - dd38737
+     - release 1.3 signed off again under the release bars from a clean
+       checkout (SIGNOFF PASS); stopped before release 1.4
+     - +0.529
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 2,885,558
+   * - 23
+     - 0cf5d24 to 55be2fd
+     - release 1.5, two RTL mends with failing cases on release 1.4's RTL,
+       new layout with the config_clk delay cells, own checks, sign-off
+       checks and recorded figures
+     - +0.515 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 2,898,337
