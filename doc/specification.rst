@@ -986,8 +986,8 @@ stages, so that the host can flag a point of an overdriven port. The change
 was made as an ECO on release 1.0's routed database, whose RTL, scripts and
 layout stayed as they were, and spare cells were placed along the strip while
 the base layers were open. This section is the record of release 1.1. Its
-function is now in the main sources, which build release 1.2 (section 16),
-and release 1.1 itself is rebuilt from its commit by ``make rebuild-1.1``
+function is in the main sources, from which release 1.2 was first built
+(section 16), and release 1.1 itself is rebuilt from its commit by ``make rebuild-1.1``
 (section 13).
 
 14.1 Erratum of release 1.0
@@ -1044,9 +1044,8 @@ the testbench. In release 1.1's commit, make applies it to a copy of release
 1.0's sources under build/eco/ and synthesizes that copy with the script of
 release 1.0. The ECO stage (eco_patch.py for the netlist, eco.tcl for the
 layout, both in that commit) then works on release 1.0's final database,
-which that commit rebuilds exactly from its scripts. The main sources now
-equal release 1.0's with the patch applied, and the patch stays in eco/ as
-the record of release 1.1's change.
+which that commit rebuilds exactly from its scripts. The patch stays in
+eco/ as the record of release 1.1's change.
 
 ===========  =====================================================================
 Step         Work
