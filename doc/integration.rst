@@ -7,13 +7,13 @@
 Kinross-PRD receiver macro: integration
 ==========================================
 
-Release 1.4 is the release that the chip takes. It is release 1.3's layout
-with errata 2 and 3 of the specification fixed by a metal-only ECO, so the
-base masks of release 1.3 stand and only the metal and via layers of the
-mask list in section 9 are made again. It keeps release 1.0's outline, pins
-and pin order, and sections 1 to 5 give its figures, from its release run
-(run 21). Sections 6 to 9 give what each later release changed for the
-chip, and section 9 sets release 1.4's figures beside release 1.3's.
+Release 1.5 is the release that the chip takes. It is a new layout of
+release 1.4's function with two faults of the RTL mended and config_clk's
+insertion delay inside the window, on release 1.0's outline, pins and pin
+order. Sections 1 to 5 give its figures, from its layout and whole sign-off
+run (run 23) and its release run (run 24). Sections 6 to 10 give what each
+later release changed for the chip, and section 10 sets release 1.5's
+figures beside release 1.4's.
 
 1 Column
 ========
@@ -66,35 +66,46 @@ sample_clk enters at the west edge next to the ADC pins, and config_clk at
 the east edge. The insertion delay is taken from the clock pin to every
 register and SRAM clock pin, registers behind clock gates included. The
 clock gates' own clock pins are pins of the tree and are listed apart. The
-figures of release 1.4's final layout are listed below, as the project's
+figures of release 1.5's final layout are listed below, as the project's
 clock check reads them on the extracted layout at each corner's RC, midway
-between the early and late edge (run 21).
+between the early and late edge, the same in both modes (run 23).
 
 ===========================  ==============  ==============  ==============
-sample_clk (ns)              slow            typical         fast
+Clock and sinks (ns)         slow            typical         fast
 ===========================  ==============  ==============  ==============
-every sink                   2.277 to 2.634  1.454 to 1.701  0.985 to 1.188
-registers                    2.501 to 2.634  1.604 to 1.701  1.096 to 1.188
-register mean                2.569           1.654           1.141
-SRAM lead on register mean   0.238 to 0.292  0.153 to 0.200  0.105 to 0.156
-skew over every sink         0.357           0.247           0.203
-clock gates' clock pins      1.473 to 2.152  0.964 to 1.393  0.681 to 0.972
-config_clk, every sink       1.108 to 1.128  0.724 to 0.738  0.509 to 0.524
+sample_clk, every sink       2.299 to 2.651  1.480 to 1.730  1.022 to 1.209
+sample_clk, registers        2.496 to 2.651  1.613 to 1.730  1.120 to 1.209
+sample_clk, register mean    2.584           1.679           1.172
+sample_clk, SRAM lead        0.237 to 0.285  0.150 to 0.200  0.100 to 0.150
+sample_clk, skew             0.352           0.250           0.187
+sample_clk, gates' clock     1.643 to 2.212  1.074 to 1.453  0.760 to 1.035
+pins
+config_clk, every sink       2.538 to 2.578  1.594 to 1.612  1.071 to 1.076
+config_clk, skew             0.041           0.018           0.005
 ===========================  ==============  ==============  ==============
 
 The insertion window of the specification (2.2 to 2.7 ns at the slow
-corner) holds for every sink with 0.077 ns to spare at the bottom and
-0.066 ns at the top, and the skew stays within 0.6 ns at every corner, in
-both modes. The SRAM clock pins lead the registers by 0.2 to 0.3 ns, so
-that the 512x64 read path keeps its slack. The Liberty models give the
-insertion of each corner as their clock tree arcs.
+corner) holds for every sink of both clocks, the sample_clk sinks with
+0.099 ns to spare at the bottom and 0.049 ns at the top, and the config_clk
+sinks with 0.338 ns and 0.122 ns. The skew stays within 0.6 ns at every
+corner, in both modes. config_clk reaches its 84 registers through nine
+delay cells at its root and a small tree, so the chip can balance both
+clocks of the column alike. The SRAM clock pins lead the registers by 0.2
+to 0.3 ns, so that the 512x64 read path keeps its slack. The Liberty models
+give the insertion of each corner as their clock tree arcs.
 
 sample_clk must run while sample_rst_n is low, because the sample-domain
 reset is synchronized on both edges. The minimum reset lengths are in the
 specification (section 6.2). Inside the block the synchronized resets meet
-recovery and removal at every corner in both modes (section 8 gives the
-figures, which release 1.4 keeps). test_mode and scan_en are
-static in the functional mode and tied low there.
+recovery and removal at every corner in both modes (``make report-resets``,
+run 23). In the functional mode the sample reset's tree meets recovery by
+2.789 ns at the slow corner and removal by 1.155 ns at the fast corner, and
+spreads over 0.771 ns at the slow corner. The config reset's tree meets
+removal by 0.455 ns at the fast corner. In shift mode, where test_mode
+passes the reset pins straight to the trees, the worst removal of the block
+is 0.064 ns at the fast corner. sample_rst_n also clears the two flops of
+the acknowledge synchronizer on config_clk straight from its pin. test_mode
+and scan_en are static in the functional mode and tied low there.
 
 4 Power
 =======
@@ -107,19 +118,16 @@ grid above it. Where a TopMetal2 line is wider than 5 um and runs beside
 another for over 50 um, the chip keeps 5 um between them (the kit's rule
 TM2.bR).
 
-Release 1.4 draws 114.64 mW on the workload at the typical corner,
-15.50 mW of it in the clock tree and 5.68 mW in the SRAMs (run 21).
+Release 1.5 draws 115.45 mW on the workload at the typical corner,
+16.29 mW of it in the clock tree and 5.68 mW in the SRAMs (run 23).
 Fed ideally at its 225 VDD and 224 VSS pin shapes on TopMetal1, as
-sign-off takes a block's pins, its own static drop is 0.441 mV (0.037% of 1.2 V), so nearly
-all of the 3% is left to the chip's grid. The figure leaves out the chip's
-TopMetal2 grid and its bumps. Four instances draw 458.5 mW on the
-workload. Release 1.4 draws 0.72 mW less than release 1.3 because the
-workload's configuration writes FIR2_LENGTH, which in release 1.4 starts
-the generator again, so the run's bank swaps fall at other times and the
-coefficient SRAMs' reads divide otherwise between banks A and B (1.00 mW
-less in the four bank SRAMs, 0.08 mW more in the clock tree). Release 1.3's power at the slow corner and on the ratio4096 run
-(section 8) was not measured again for release 1.4, whose two spare cells
-and eight nets change it by well under 1%.
+sign-off takes a block's pins, its own static drop is 0.666 mV (0.056% of
+1.2 V, run 24), so nearly all of the 3% is left to the chip's grid. The
+figure leaves out the chip's TopMetal2 grid and its bumps.
+Four instances draw 461.8 mW on the workload. Release 1.5 draws 0.81 mW
+more than release 1.4, 0.79 mW of it in the clock tree of its new layout.
+Release 1.3's power at the slow corner and on the ratio4096 run (section
+8) was not measured again for releases 1.4 and 1.5.
 
 5 Views
 =======
@@ -148,8 +156,8 @@ The corners of the models and parasitics are listed below. Each model is
 written in a layout tool session of its own and timed on the SPEF of its
 own corner, with only that corner's libraries loaded, since with several
 corners loaded a model would take the slow corner's clock-to-output and
-hide hold misses at the top. In release 1.4's views, chain_out_valid
-follows sample_clk by 1.50 ns in the fast model and 3.49 ns in the
+hide hold misses at the top. In release 1.5's views, chain_out_valid
+follows sample_clk by 1.45 ns in the fast model and 3.28 ns in the
 slow one, at the first point of their tables. The kit characterizes its SRAMs for the fast corner at -55 C, so the
 SRAM arcs of the fast model are at -55 C while its cells are at -40 C.
 
@@ -181,8 +189,7 @@ DRC runs the kit's main rules at every release. The kit's extra rule sets
 ran on release 1.1's GDS in part, five of the six parts of their earlier
 split with no error (run 10), and on the GDS of releases 1.2 and 1.3 all
 862 rules of the main and extra sets ran with no marker (runs 15 and 19).
-They have not run on release 1.4's GDS, whose base layers are release 1.3's
-and whose metal layers differ only along the eight touched nets.
+They have not run on the GDS of releases 1.4 and 1.5.
 
 5.1 Pin order
 -------------
@@ -430,9 +437,9 @@ with no marker, so no marker is listed for either release. The block carries
 no metal fill, as in every release: fill and the kit's density rules are
 left to the chip (section 5).
 
-Release 1.4 (section 9) replaces release 1.3 for the chip. Release 1.3 is
-built by the main sources, and release 1.2 stays buildable by ``make
-rebuild-1.2``.
+Releases 1.4 and 1.5 (sections 9 and 10) replace release 1.3 for the chip.
+Releases 1.2 and 1.3 stay buildable by ``make rebuild-1.2`` and ``make
+rebuild-1.3``.
 
 9 Release 1.4
 =============
@@ -509,3 +516,57 @@ any table value at the slow corner, 1.3 ps at the typical and 0.7 ps at the
 fast. The resets meet recovery and removal at every corner in both modes
 (``make report-resets``) with the slack of section 8, and the sample
 reset's tree spreads over 0.638 ns at the slow corner against 0.633 ns.
+
+10 Release 1.5
+==============
+
+Release 1.5 is a new layout of release 1.4's function with two faults of
+its RTL mended and config_clk's insertion delay brought into the window
+(specification, section 19). It keeps release 1.0's outline, pins and pin
+order, and ``make compare-views`` finds its views' pins and pin order equal
+to release 1.0's. For the chip it changes the items below.
+
+* A sample-domain reset that catches a register access before config_ack
+  rises no longer loses it. The sample side performs the access again after
+  the reset, and config_ack rises once, after the reset, with a read's value
+  from after the reset (interface specification, section 3.2). The master
+  keeps config_req high through a sample-domain reset, as before.
+* An abort whose strobe lands just before the aborted point's first output
+  starts the new point at its own first output, as the specification gives.
+* config_clk reaches its registers inside the window of 2.2 to 2.7 ns at
+  the slow corner, as sample_clk does, so the chip balances both clocks of
+  the column alike (section 3).
+* config_clk may run at any period from 40 ns to 100 ns (specification,
+  section 6.1).
+* The masks: every layer is made anew, since the cells and wiring of the
+  whole block change.
+
+The register map, the STATUS bits, every port, pin and timing budget and
+the views' pins are release 1.4's. ``make compare-views`` finds the LEF's
+size, its 303 pins and the 301 rows of the pin order equal to release
+1.0's, and ``make check-views`` finds 3,501 arcs of the three models within
+3% (or 1 ps) of the routed timing, the largest at 0.47%.
+
+Release 1.5's figures against release 1.4's, from runs 23 and 24 and from
+run 21:
+
+==========================================  ===========  ===========
+Figure                                      Release 1.4  Release 1.5
+==========================================  ===========  ===========
+setup slack, func, slow corner (ns)         +0.529       +0.515
+hold slack, worst mode and corner (ns)      +0.064       +0.037
+power, workload, typical corner (mW)        114.64       115.45
+clock tree power, workload (mW)             15.50        16.29
+sample_clk insertion, slow corner (ns)      2.277-2.634  2.299-2.651
+sample_clk register mean, slow (ns)         2.569        2.584
+config_clk insertion, slow corner (ns)      1.108-1.128  2.538-2.578
+flat setup between two instances, slow (ns) +1.623       +0.322
+flat hold between two instances, fast (ns)  +0.480       +0.464
+wire length (um)                            7,956,250    7,921,219
+==========================================  ===========  ===========
+
+The flat setup slack between two abutted instances is smaller because
+the placer put the trigger pass-through register (front.capture.trigger_pin)
+3.2 mm from the trigger pins, so the trigger path between the instances
+crosses the strip twice. It is met at every corner and mode, and the port
+budgets of the interface specification hold.
