@@ -248,3 +248,13 @@ written, which that commit holds in their final form.
      - 0
      - 0
      - 2,898,337
+   * - 24
+     - a202791, 55be2fd
+     - release 1.5, release run from a clean checkout (SIGNOFF PASS, every
+       own check passed)
+     - +0.515
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 2,898,337
