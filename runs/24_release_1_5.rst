@@ -66,7 +66,24 @@ Every own check then passed, and ``make signoff`` ended with success after
    equivalence-routed   eqcheck: equivalent (exit 0) in 207 s
    signoff 1.5: the sign-off command and every own check passed
 
-4 Not run
+4 CI
+====
+
+``.ci/run`` ran in a clean clone of commit b5af936, with an empty home
+folder and the locked limits beside it, while the release run's own checks
+ran for its first 35 minutes:
+
+.. code-block:: text
+
+   13 passed, 0 failed                                    (3,175 s)
+   bench-signoff   bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (1,325 s)
+   final           same DEF as the main build (SHA-256 4b392d7b...)
+
+The bench's runs took 118 s of simulation there, 46.7 s in the drops run
+and 49.2 s in the long_point run, and the mutant check runs them once for
+each mutant that survives the shorter runs, so it took 22 minutes.
+
+5 Not run
 =========
 
 The kit's extra DRC rule sets were not run on this GDS (run 23 gives the
