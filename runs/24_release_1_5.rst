@@ -80,8 +80,8 @@ ran for its first 35 minutes:
    final           same DEF as the main build (SHA-256 4b392d7b...)
 
 The bench's runs took 118 s of simulation there, 46.7 s in the drops run
-and 49.2 s in the long_point run, and the mutant check runs them once for
-each mutant that survives the shorter runs, so it took 22 minutes.
+and 49.2 s in the long_point run, and the mutant check, which runs the bench
+on each mutant, took 22 minutes.
 
 5 Not run
 =========
