@@ -100,7 +100,7 @@ Every own check then passed on the final layout, in the own-check loop of
    compare-views        compare-views: PASS, 0 differences
    abutment             abutment slow, typ and fast: PASS
    abutment-flat        abutment_table: 0 groups with the models optimistic beyond the limit
-   equivalence-routed   eqcheck: equivalent (exit 0) in 158 s
+   equivalence-routed   the routed netlist proved equal to the RTL in 158 s
 
 Between two abutted instances, flat from the routed netlists, setup is met
 by +0.322 ns at the slow corner, against +1.623 ns in release 1.4. The

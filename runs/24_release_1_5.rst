@@ -63,7 +63,7 @@ Every own check then passed, and ``make signoff`` ended with success after
    compare-views        compare-views: PASS, 0 differences
    abutment             abutment slow, typ and fast: PASS
    abutment-flat        abutment_table: 0 groups with the models optimistic beyond the limit
-   equivalence-routed   eqcheck: equivalent (exit 0) in 207 s
+   equivalence-routed   the routed netlist proved equal to the RTL in 207 s
    signoff 1.5: the sign-off command and every own check passed
 
 4 CI
