@@ -391,7 +391,7 @@ the release run of release 1.2.
      - The decode is proved for every R from 8 to 4,096 against the full
        84-bit datapath, with wrong variants that must fail, and six runs on
        both sides of every threshold come from case files of their own
-       (tests/README.rst, section 7). The mutant and coverage checks run on
+       (Kinross-PRD tests, section 7). The mutant and coverage checks run on
        the new RTL before layout work, and a survivor gets a better test.
      - ``make unit-test`` (tests/unit/cic_slices_run.sh), ``make slices``
        with its failing form, and the mutant report of release 1.3

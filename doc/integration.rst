@@ -493,7 +493,7 @@ to Metal5.
 Two of the 60 mux2 spares are used, both in group 10 (x 1,686 um,
 y 285 um), and every other spare cell stands as placed: 58 mux2, 120
 nand2, 120 nor2, 60 inv, 60 buf and 60 scan flops, in the 30 groups of
-doc/spare_cells.rst.
+the spare cell table (specification, section 14.5).
 
 Release 1.4's figures against release 1.3's, each from its release run
 (run 18 and run 21):
@@ -526,11 +526,11 @@ its RTL mended and config_clk's insertion delay brought into the window
 order, and ``make compare-views`` finds its views' pins and pin order equal
 to release 1.0's. For the chip it changes the items below.
 
-* A sample-domain reset that catches a register access before config_ack
-  rises no longer loses it. The sample side performs the access again after
-  the reset, and config_ack rises once, after the reset, with a read's value
-  from after the reset (interface specification, section 3.2). The master
-  keeps config_req high through a sample-domain reset, as before.
+* A register access that a sample-domain reset catches before config_ack
+  rises is performed again after the reset, and config_ack rises once,
+  after the reset, with a read's value from after the reset (interface
+  specification, section 3.2). The master keeps config_req high through a
+  sample-domain reset.
 * An abort whose strobe lands just before the aborted point's first output
   starts the new point at its own first output, as the specification gives.
 * config_clk reaches its registers inside the window of 2.2 to 2.7 ns at

@@ -105,8 +105,8 @@ seen the acknowledge level low through its synchronizer. An access takes four
 to five config_clk cycles from config_req to config_ack.
 
 config_ack stays high until config_req falls, and no new request is issued
-until then, so a reset of the sample domain never repeats an access that
-config_ack has already reported.
+until then, so a sample-domain reset repeats an access that config_ack has
+reported only in the case at the end of section 3.2.
 
 3.2 Resets during an access
 ---------------------------
@@ -136,6 +136,14 @@ register's value after the reset, and a write caught the same way leaves the
 written value in place. The master must keep config_req high through a
 sample-domain reset. It then sees config_ack rise exactly once for the
 access. After config_rst_n, the master starts again with config_req low.
+
+A fall of sample_rst_n within the setup time of the edge at which config_ack
+would rise reaches config_ack and the request level by separate paths, and
+each may take it before or after that edge. A request level lowered without
+config_ack is raised again at the next edge. Where config_ack rises at that
+edge, the access counts as performed before the reset, and at config_clk
+periods above 64 ns the sample side can leave reset while the request level
+is still high and perform the access once more.
 
 3.3 Registers
 -------------

@@ -415,10 +415,9 @@ early. The 256x64 takes 5.15 ns. The macros' inputs need up to 1.03 ns of
 hold at the slow corner (A_DIN) and 0.89 ns (A_ADDR), more than the early clock
 covers, so about 0.3 ns of delay cells is budgeted on each written input.
 
-The lead was first set at 0.3 to 0.4 ns. At the slow corner's maximum RC the
-registers' clock spreads over about 0.13 ns after balancing, and with a lead
-of 0.3 ns or more the SRAM clock pins fall below the 2.2 ns floor of the
-insertion window. A lead of 0.2 to 0.3 ns keeps every sink inside the window
+At the slow corner's maximum RC the registers' clock spreads over about
+0.13 ns after balancing, so with a lead of 0.3 ns or more the SRAM clock
+pins would fall below the 2.2 ns floor of the insertion window. A lead of 0.2 to 0.3 ns keeps every sink inside the window
 and leaves the 512x64 read path about 0.7 ns of slack at the slow corner.
 The hold that the smaller lead takes from the SRAM inputs is repaired with
 delay cells.
@@ -439,8 +438,9 @@ config_clk    40 ns  40 ns  register port interface and its handshake
 ============  =====  =====  ===========================================
 
 config_clk may run at any period from 40 ns to 100 ns, and may stop while
-config_req and config_ack are low. The design is timed at 40 ns, and a longer
-period only adds margin.
+config_req and config_ack are low. The design is timed at 40 ns. The
+register port's outcomes (interface specification, section 3.2) hold at
+every period of the range, one case at a reset within a setup time aside.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
 with scan_en on the test enable. They gate the combs, each lane's
@@ -804,7 +804,7 @@ report, the views and the flat timing of two instances read those of
 The floorplan places the pins with the pin placer and then reads release
 1.0's pins from the committed frozen start (section 16.2), so that every pin
 keeps its shape, layer and place. The pin placer alone follows the netlist,
-and in the first layout of release 1.2 it had moved 131 pins (run 13). The
+and moved 131 pins in run 13. The
 last repair before routing keeps 15% of slew and 10% of capacitance in hand
 and splits every wire longer than 800 um, because the flow's own extraction
 left some loads of long buffered tie nets unjoined and read their slew far
@@ -906,10 +906,10 @@ a spare flop is on a chain or a clock.
 13.2 Reset trees
 ----------------
 
-In release 1.0 the asynchronous resets were left to repair, which strung
-339 buffers in 28 levels on the sample reset and 18 in 14 on the config
-reset. Release 1.2 builds both as planned trees by reset_tree.tcl, after the
-scan stitch and before repair.
+Both asynchronous resets are built as planned trees by reset_tree.tcl,
+after the scan stitch and before repair, because repair alone strung 339
+buffers in 28 levels on the sample reset and 18 in 14 on the config reset
+(release 1.0).
 
 The script finds the registers' asynchronous reset pins by query and leaves
 out pins tied to a constant, which are the RESET_B pins of the registers
@@ -1248,7 +1248,7 @@ over a clip, a missing arrival register, a CIC value of ``-2^23 - 1`` that
 clips, a FIR2 event taken on the FIR1 capture, a bit that no write clears and
 the release 1.0 order of the CIC tests were caught. A write of 1 to
 CIC_CLIPPED that also cleared FIR1_CLIPPED survived, and the case
-``clip_clears`` (each bit cleared alone while the others are set) now catches
+``clip_clears`` (each bit cleared alone while the others are set) catches
 it. Two mutations survived:
 
 * The ``running`` term of the CIC event in the front end removed. The input
@@ -1280,15 +1280,12 @@ The weaknesses below are known and left as they are.
 * Release 1.2's worst setup slack at the slow corner is +0.471 ns, below
   release 1.0's +0.533 ns, which the plan of release 1.2 took as its aim.
   The paths are given in section 16.1.
-* A fall of sample_rst_n inside the setup window of the config_clk edge at
-  which config_ack would rise reaches config_ack and the request level by
-  separate paths, so each register may take either side of the edge. A
-  request level lost without config_ack is issued again at the next edge,
-  and one kept with config_ack falls at the next edge. In the second case,
-  at config_clk periods above 64 ns, the sample side can leave reset while
-  the request is still high and perform the access once more after
-  config_ack has risen. The bench cannot place a reset inside a setup
-  window, and this case was found by reading the RTL.
+* A fall of sample_rst_n within the setup time of the config_clk edge at
+  which config_ack would rise can let config_ack rise while the request
+  level stays high for one more edge. At config_clk periods above 64 ns the
+  sample side can then perform the access once more after the reset
+  (interface specification, section 3.2). The bench cannot place a reset
+  within a setup time, and this case was found by reading the RTL.
 * Release 1.0 scaled resistance and capacitance together by 1.11, 1.00 and
   0.89 for its corners, and its typical view came out at 0.90 of nominal,
   because the scaling steps of its extraction compounded. Release 1.0 stays
@@ -1630,7 +1627,7 @@ arise.
 18.3 ECO stage
 --------------
 
-The stage (doc/metal_eco.rst) starts only from release 1.3's final DEF with
+The stage, which the metal-only ECO document describes, starts only from release 1.3's final DEF with
 the SHA-256 of run 18 (be293b14...). It holds every net as special wiring,
 routes the eight touched nets alone, with antennas cured by layer jumps
 and no diode, and splices their wiring into a copy of the start. Every
@@ -1668,69 +1665,46 @@ by coupling to the new or removed wiring.
 19 Release 1.5
 ==============
 
-Release 1.5 mends two faults of release 1.4's RTL and brings config_clk's
-insertion delay into the window of section 6.1's clocks. The RTL changes,
-so release 1.5 is a new layout by the flow of section 13, from synthesis to
-GDS, on release 1.0's outline, pins and pin order. The main sources hold
-release 1.4's RTL, model, testbench and cases with both mends, and the
-testbench has a case for each that fails on release 1.4's RTL.
+Release 1.5 is release 1.4's function with the two mends below, laid out
+anew by the flow of section 13 from synthesis to GDS on release 1.0's
+outline, pins and pin order. The main sources hold its RTL, model,
+testbench and cases.
 
 19.1 Register port and sample-domain reset
 ------------------------------------------
 
-Release 1.4's config side completed an access on the synchronized
-acknowledge level and lowered the request level at the same edge. A
-sample-domain reset after the sample side had performed the access, and
-before config_ack rose, cleared the written register and the acknowledge
-level, but the config side's synchronizer still carried the level. config_ack
-rose, during the reset at 40 ns, and the write was lost. In release 1.5,
-sample_rst_n clears the acknowledge synchronizer straight from the pin
-(section 6.2). config_ack then rises only for a level that the sample side
-raised after the last reset, and the request level stays high until then,
-so the sample side performs the access again after the reset. The read data
-is taken at every config_clk edge while the request waits, so config_ack
-alone decides on the access. The interface specification's section 3.2
-gives the outcomes.
+sample_rst_n clears the config side's acknowledge synchronizer straight
+from its pin (section 6.2), so config_ack rises only for an acknowledge
+level that the sample side raised after its last reset. The request level
+stays high until then, and the sample side performs an access that a
+sample-domain reset caught again after the reset. The interface
+specification's section 3.2 gives the outcomes, and section 15.3 the case
+that stays open.
 
-The resets run of the testbench puts a sample_rst_n of the minimum length
+The resets run of the testbench places a sample_rst_n of the minimum length
 in every sample_clk cycle from three before the perform edge to three after
-the edge at which config_ack rose in release 1.4, for a write and a read, at
-config_clk periods of 40 ns and 100 ns. On release 1.4's RTL the write was
-lost at offsets 2 to 11 (40 ns) and 24 to 34 (100 ns), and the read
-returned the value from before the reset at offsets 1 to 11 and 22 to 34.
-The first failing line was ``write of NCO_FREQUENCY at config_clk 40 ns,
-sample_rst_n falling 2 cycles after the perform edge: NCO_FREQUENCY reads
-0x00000000 after the reset with config_ack 120.000 ns after edge 1``. A
-monitor in every run fails if config_ack rises while the sample domain is in
-reset.
+the edge at which config_ack rises without a reset, for a write and a read,
+at config_clk periods of 40 ns and 100 ns. A monitor in every run fails if
+config_ack rises while the sample domain is in reset.
 
 19.2 Replace at the head's first output
 ---------------------------------------
 
 Point control compares the released output count with the first output of
-the queue's head a cycle ahead, in a register (head_due). In release 1.4 the
-compare read the current head, and a replace of the only queued point by an
-abort in the cycle before a release of the aborted point's first output
-left head_due set for the new head. The new point then summed from the
-aborted point's first output (149 for 159 in the failing case). In release
-1.5 the compare takes the released count, the head and the queue that the
-next edge gives, so a push, replace or pop that changes the head is
-compared with its own first output, and an assertion holds the compare in
-every cycle. The strobes run's case ``strobes_replace`` (R = 8, L2 = 64,
-SETTLE_OUTPUTS = 1, POINT_LENGTH = 11, a strobe on a pass boundary and a
-second one 306 cycles later) failed on release 1.4's RTL with ``point 1:
-data 0x3f61cb6a3fbfa248 tag 0x78 left in cycle 5530, before the point's
-last output is produced in cycle 5724``.
+the queue's head one cycle ahead, in a register (head_due). The compare
+takes the released count, the head and the queue that the next edge gives,
+so a push, replace or pop that changes the head is compared with its own
+first output, and an assertion holds the compare in every cycle. The
+strobes run's case ``strobes_replace`` aborts the only queued point in the
+cycle before a release of its first output (R = 8, L2 = 64, SETTLE_OUTPUTS
+= 1, POINT_LENGTH = 11).
 
 19.3 config_clk insertion
 -------------------------
 
-The requirement's insertion window of 2.2 to 2.7 ns names no clock, and
-release 1.3's layout, which release 1.4 keeps, reached the config_clk
-registers 1.108 to 1.128 ns after the pin at the slow corner. The clock
-check held the window for sample_clk alone. Release 1.5 puts delay cells at
-the config_clk root (section 13), and the clock check holds the window for
-both clocks.
+The insertion window of 2.2 to 2.7 ns holds for both clocks. Delay cells at
+the config_clk root (section 13) place its registers inside it at the slow
+corner, and the clock check holds the window for each clock.
 
 19.4 Sign-off
 -------------
