@@ -540,6 +540,9 @@ to release 1.0's. For the chip it changes the items below.
   section 6.1).
 * The masks: every layer is made anew, since the cells and wiring of the
   whole block change.
+* The 630 spare cells stand in the 30 groups of the spare cell table
+  (specification, section 14.5), and none is used, so the two mux2 spares
+  of group 10 that release 1.4 took are free.
 
 The register map, the STATUS bits, every port, pin and timing budget and
 the views' pins are release 1.4's. ``make compare-views`` finds the LEF's

@@ -1101,8 +1101,9 @@ The ECO stage placed the spare groups of section 13.1, one every
 of release 1.0's layout. Their inputs and clock pins are tied low, they are
 dont_touch, their names begin with ``spare_``, and they sit on no scan chain
 and no clock, so the floorplan and scan check leaves them out and counts
-them. The spare cell table below was generated from the ECO stage's reports
-of release 1.1.
+them. Release 1.2 and later fix the groups at the same places before
+global placement (section 13.1). The spare cell table below is generated
+from the spare group report of release 1.5's placement stage.
 
 .. include:: spare_cells.rst
    :start-after: .. places-begin
