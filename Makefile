@@ -17,7 +17,7 @@ SIGNOFF_CONFIG  = signoff/kinross_$(subst .,_,$(RELEASE)).toml
 SIGNOFF_NAME    = kinross-$(RELEASE)
 
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra power-variants clean
+.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra power-variants lane-timing clean
 
 # ============================================================================
 # Tests
@@ -121,8 +121,16 @@ power-variants: $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_DIR)/$(CONFIG_BASE)_power_ratio4096.toml --only power -j $(THREADS) \
 	    --out $(SIGNOFF_DIR)/power_ratio4096
 
+# Pass start, drop and swap cycles at every LANES value, measured in the
+# simulator against the rules of the specification's section 4 and the
+# interface specification's section 4 (not a test target)
+lane-timing:
+	bash tests/lane_timing/run_all.sh $(LANE_TIMING_JOBS)
+
+LANE_TIMING_JOBS ?= 6
+
 $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/lane_timing build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4
