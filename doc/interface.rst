@@ -297,9 +297,11 @@ outcomes below.
 =================================================  =================================================
 Case                                               Outcome
 =================================================  =================================================
-pulse-parameter write in the cycle in which a      the pass keeps the active bank; the pending bank
-pass that would swap starts                        and the swap request are cancelled; the generator
-                                                   restarts on the idle bank
+pulse-parameter write performed at the edge that   the pass keeps the active bank; the pending bank
+ends cycle ``t - 1``, where ``t`` is the cycle in    and the swap request are cancelled; the generator
+which a pass that would swap starts                restarts on the idle bank. A write performed at
+                                                   the edge that ends cycle ``t`` or later comes
+                                                   after the swap (specification, section 4)
 pulse-parameter write while the generator runs     the generator restarts with the new values
 FIR2_LENGTH write of the value already held while  the pending bank is cancelled and the generator
 a bank is pending                                  restarts, so BANK_PENDING falls and rises again
@@ -338,9 +340,11 @@ edge that ends cycle ``e``, and a read or write is in the cycle of the event
 if it is performed at that edge. An abort by a strobe stamped in cycle ``s``
 is counted in cycle ``s + 6``. Let ``y`` be the cycle in which the last
 sample of CIC block ``4 j_last`` is captured, where ``j_last`` is the last
-FIR2 output of the dropped point. At LANES = 16 (G = 4), the drop is counted
-in cycle ``y + 2 L2 + 12R + 101`` if ``L2 <= 2GR - 8``. With a longer L2 it is counted
-in one of cycles ``y + 2 L2 + 12R + 101`` to ``y + 2 L2 + 12R + 109``, because
-the pass that computes ``j_last`` can start up to 8 cycles late
-(specification, section 4), and a read or write in that span may come before
-or after it.
+FIR2 output of the dropped point. The drop is counted in cycle
+``e = y + 2 L2 + 4R(G - 1) - 2G + 109`` if ``L2 <= 2GR - 8``, one cycle later
+at LANES = 20 with ``L2 = 8``. That is ``y + 2 L2 + 107`` at LANES = 4 and
+``y + 2 L2 + 12R + 101`` at LANES = 16. With a longer L2 it is counted in
+one of cycles ``e`` to ``e + D``, because the pass that computes ``j_last``
+can start up to ``D`` cycles late (specification, section 4, ``D`` by
+LANES), and a read or write in that span may come before or after it.
+Release 1.5 delivers no result at LANES = 8 (specification, section 19.5).

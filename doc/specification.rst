@@ -31,7 +31,8 @@ are 0 = reference I, 1 = reference Q, 2 = test I and 3 = test Q.
 The parameter ``LANES`` (16; 4 to 20 in steps of four) sets the number of MAC
 lanes. ``G = LANES / 4`` is the number of lane groups and ``L1 = 2 x LANES``
 is the first FIR stage's length. All figures below are for ``LANES = 16``
-unless a formula is given.
+unless a formula is given. Release 1.5 delivers no result at ``LANES = 8``
+(section 19.5).
 
 2 Data flow and arithmetic
 ==========================
@@ -242,9 +243,9 @@ a new point and leaves the earlier one to complete. With strobes at least
 ``(SETTLE_OUTPUTS + POINT_LENGTH + G + 2) x 4R`` with a bank pending, every
 point completes.
 
-A pulse-parameter write cancels the pending bank in the cycle in which it
-lands, and with it any swap that a strobe has requested. A pass that starts in
-that cycle keeps the active bank, and the point still counts from that pass.
+A pulse-parameter write cancels the pending bank, and with it any swap that
+a strobe has requested. A pass whose swap it cancels (section 4 gives the
+edge) keeps the active bank, and the point still counts from that pass.
 The generator always writes the bank that is idle after that cycle.
 
 Neither a swap nor a point boundary stops the sample stream, the CIC or FIR1.
@@ -356,7 +357,8 @@ high SRAM those of the eastern groups. Field ``f`` of a word is bits
 ``18f + 17`` to ``18f`` and holds ``c[t - 2g]`` for the ``f``-th group of that
 SRAM, so every field is read from the macro under its own group. Fields with
 ``t - 2g`` outside ``0..L2-1`` are not read. This limits ``L2`` to
-``256 - 2(G - 1)`` (250 at ``LANES = 16``).
+``256 - 2(G - 1)`` (250 at ``LANES = 16``), and to 255, FIR2_LENGTH's
+largest value, at ``LANES = 4``.
 
 STATUS.ACTIVE_BANK names the bank that passes read. The other is idle, and
 the generator writes it. When the generator finishes, that bank is pending. A
@@ -364,18 +366,29 @@ strobe that finds a bank pending requests a swap at pass ``j0'``
 (section 2.9). A strobe that finds a swap already requested leaves that
 request as it is, since the earlier point counts on it. When that pass starts,
 the pending bank becomes active and the pending flag clears. A pulse-parameter
-write clears the pending flag and the requested swap in the cycle in which it
-lands. A restart cancels a requested swap, and the bank stays pending.
+write clears the pending flag and the requested swap. A restart cancels a
+requested swap, and the bank stays pending.
 
 Let ``y`` be the cycle in which the last sample of CIC block ``4(j0 + G - 1)``
-is captured. At LANES = 16, the pass for outputs ``j0`` to ``j0 + G - 1``
-starts in cycle ``y + 37`` if ``L2 <= 2GR - 8``. With a longer L2 the pass before it can delay
-it, and it starts in one of cycles ``y + 37`` to ``y + 45``. A swapping pass
-that starts in cycle ``t`` clears BANK_PENDING and changes ACTIVE_BANK at the
-edge that ends that cycle. A strobe stamped in cycle ``t - 2`` or earlier
-finds the bank pending, and a later one does not, which decides the first
-output of its point (section 2.9). With ``L2 > 2GR - 8``, a strobe stamped in
-cycles ``y + 36`` to ``y + 43`` may or may not find the bank pending.
+is captured. The pass for outputs ``j0`` to ``j0 + G - 1`` starts in cycle
+``y + 37`` if ``L2 <= 2GR - 8``. With a longer L2 the pass before it can delay
+it by up to ``D`` cycles, so that it starts in one of cycles ``y + 37`` to
+``y + 37 + D``:
+
+======  ====  ====  ====  ====  ====
+LANES   4     8     12    16    20
+``D``   0     4     4     8     9
+======  ====  ====  ====  ====  ====
+
+A swapping pass that starts in cycle ``t`` clears BANK_PENDING and changes
+ACTIVE_BANK at the edge that ends that cycle. A strobe stamped in cycle
+``t - 2`` or earlier finds the bank pending, and a later one does not, which
+decides the first output of its point (section 2.9). With ``L2 > 2GR - 8``
+and ``D > 0``, a strobe stamped in cycles ``y + 36`` to ``y + 35 + D`` may or
+may not find the bank pending. A pulse-parameter write performed at the edge
+that ends cycle ``t - 1`` or earlier cancels the swap of a pass that starts
+in cycle ``t``; one performed at the edge that ends cycle ``t`` or later
+comes after the swap.
 
 After reset neither bank holds coefficients. Results of points before the
 first swap are undefined. A bank is laid out for the L2 that the generator
@@ -1177,6 +1190,10 @@ mask list                   ``make RELEASE=1.4 mask-list``  no base layer differ
 endpoint trace              ``make RELEASE=1.4              every endpoint that moved by more than 5 ps
                             endpoint-trace``                outside the touched cones traced to a coupled
                                                             net (section 18.4), at commit dd38737
+lane timing                 ``make lane-timing``            pass starts, drops and writes around swapping
+                                                            passes at every LANES value meet section 4
+                                                            and the interface specification's section 4;
+                                                            fails at LANES = 8 (section 19.5)
 ==========================  ==============================  ==============================================
 
 15.1 Clipping runs
@@ -1287,6 +1304,7 @@ The weaknesses below are known and left as they are.
   sample side can then perform the access once more after the reset
   (interface specification, section 3.2). The bench cannot place a reset
   within a setup time, and this case was found by reading the RTL.
+* Release 1.5 delivers no result at ``LANES = 8`` (section 19.5).
 * Release 1.0 scaled resistance and capacitance together by 1.11, 1.00 and
   0.89 for its corners, and its typical view came out at 0.90 of nominal,
   because the scaling steps of its extraction compounded. Release 1.0 stays
@@ -1714,3 +1732,18 @@ signoff/kinross_1_5.toml includes the locked limits unchanged, freezes
 ports, pins, pin order and outline against the committed start DEF, and
 sets the goal of at most 125 mW. It plants release 1.4's register port and
 point control (tests/faults/) as faults that the bench must catch.
+
+19.5 Erratum 4, no result at LANES = 8
+--------------------------------------
+
+Point control's queue has ``2G + 4`` entries, and its head tests compare a
+slot number with the entry count cast to the slot number's width. At
+``LANES = 8`` the count, 8, does not fit in three bits and reads as zero, so
+no slot passes the test, the head reads as first output 0 and no point
+starts its sum. Release 1.5 at ``LANES = 8`` delivers no result, and the
+head_due assertion fails once points are queued. The other values (6, 10,
+12 and 14 entries) are not affected, and the hardened block has
+``LANES = 16``. Every release from 1.0 has the test. The testbench runs
+at ``LANES = 16``; the lane timing runs of section 15 run every value.
+Comparing in one bit more mends it; the main sources keep release 1.5's RTL,
+so the mend is open.
