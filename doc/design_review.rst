@@ -100,8 +100,9 @@ testbench description).
      - A pulse-parameter write in the cycle in which a pass takes the pending
        bank restarted the generator on the bank just made active.
      - moderate
-     - The write cancels the pending bank and the swap in that cycle, and
-       the generator targets the bank that is idle afterwards.
+     - The write cancels the pending bank and the swap of a pass that starts
+       in the cycle after its performing edge (specification, section 4),
+       and the generator targets the bank that is idle afterwards.
      - bench run ``test=swap``
    * - 9
      - A tag that counts drops must be stored with each result, which the

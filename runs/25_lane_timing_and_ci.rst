@@ -107,13 +107,29 @@ cycle (0 to 4 cycles later with long L2). The main sources keep release
 
 ``.ci/run`` now starts the sign-off bench target first, in the background,
 and runs the other targets one after another beside it. In a clean clone
-of commit 1d7aa25, with an empty home folder and the extra DRC run below on
+of commit 80d451e at /work/ci_final, so that the locked limits lay beside
+it, with an empty home folder and the extra DRC run below on one core
+beside it, it passed 13 of 13 targets in 19 min 48 s (``/usr/bin/time``
+19:47.58, largest process 3.7 GB). Sign-off's lock item passed, the bench,
+coverage and mutant items took 269 s, 274 s and 855 s, and the final DEF
+was the main build's (SHA-256 4b392d7b...):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 269 s
+   PASS  coverage     3 of 3 items passed, 274 s
+   PASS  mutants      2 of 2 items passed, 855 s
+   13 passed, 0 failed
+
+Earlier, in a clean clone of commit 1d7aa25, with an empty home folder and the extra DRC run below on
 one core beside it, it passed 13 of 13 targets in 22 min 20 s (``/usr/bin/time``
 22:19.75, largest process 3.7 GB); the bench, coverage and mutant items took
 340 s, 464 s and 1003 s. Run serially in a clean clone of commit 8aa659c,
 alone, the same targets took 39 min 34 s, 17 minutes of them in the bench
-target. Neither clone had the locked limits beside it, so sign-off's lock
-item was not applicable there. The final DEF was the main build's
+target. Neither of these two clones had the locked limits beside it, so
+sign-off's lock item was not applicable there. The final DEF was the main build's
 (SHA-256 4b392d7b...). A copy whose bench recipe was ``false`` gave
 ``1 passed, 1 failed`` and exit 1, and a copy without the bench target in
 the test list stopped with ``bench-signoff is not a test target``.

@@ -259,7 +259,7 @@ written, which that commit holds in their final form.
      - 0
      - 2,898,337
    * - 25
-     - 8aa659c to cbf51e1
+     - 8aa659c to 80d451e
      - cycle rules at every LANES value measured on release 1.5's RTL (no
        result at LANES = 8 found); CI beside the bench; rebuilds; extra DRC
        on release 1.5's GDS
