@@ -123,14 +123,14 @@ was the main build's (SHA-256 4b392d7b...):
    PASS  mutants      2 of 2 items passed, 855 s
    13 passed, 0 failed
 
-Earlier, in a clean clone of commit 1d7aa25, with an empty home folder and the extra DRC run below on
-one core beside it, it passed 13 of 13 targets in 22 min 20 s (``/usr/bin/time``
-22:19.75, largest process 3.7 GB); the bench, coverage and mutant items took
-340 s, 464 s and 1003 s. Run serially in a clean clone of commit 8aa659c,
-alone, the same targets took 39 min 34 s, 17 minutes of them in the bench
-target. Neither of these two clones had the locked limits beside it, so
-sign-off's lock item was not applicable there. The final DEF was the main build's
-(SHA-256 4b392d7b...). A copy whose bench recipe was ``false`` gave
+Earlier, in a clean clone of commit 1d7aa25, with an empty home folder and
+the first extra DRC attempt beside it on one core, it passed 13 of 13
+targets in 22 min 20 s (``/usr/bin/time`` 22:19.75, largest process
+3.7 GB); the bench, coverage and mutant items took 340 s, 464 s and 1003 s.
+Run serially in a clean clone of commit 8aa659c, alone, the same targets
+took 39 min 34 s, 17 minutes of them in the bench target. Neither of these
+two clones had the locked limits beside it, so sign-off's lock item was not
+applicable there. Both gave the main build's final DEF. A copy whose bench recipe was ``false`` gave
 ``1 passed, 1 failed`` and exit 1, and a copy without the bench target in
 the test list stopped with ``bench-signoff is not a test target``.
 
