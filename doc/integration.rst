@@ -187,9 +187,9 @@ The GDS carries no metal fill. Fill and the kit's density rules are
 therefore left to the chip, which fills the die as a whole. The block's own
 DRC runs the kit's main rules at every release. The kit's extra rule sets
 ran on release 1.1's GDS in part, five of the six parts of their earlier
-split with no error (run 10), and on the GDS of releases 1.2 and 1.3 all
-862 rules of the main and extra sets ran with no marker (runs 15 and 19).
-They have not run on the GDS of releases 1.4 and 1.5.
+split with no error (run 10), and on the GDS of releases 1.2, 1.3 and 1.5
+the main and extra sets ran with no marker (runs 15, 19 and 25). They have
+not run on release 1.4's GDS.
 
 5.1 Pin order
 -------------
@@ -431,9 +431,10 @@ worst removal of the block is again the config synchronizer's, which
 config_rst_n clears through a delay cell in release 1.3: 0.118 ns at the
 fast corner (0.057 ns in release 1.2).
 
-The kit's extra DRC rule sets, all 862 rules of the main and extra sets,
-ran on release 1.2's GDS (run 15) and on release 1.3's release GDS (run 19)
-with no marker, so no marker is listed for either release. The block carries
+The kit's extra DRC rule sets, with the main rules,
+ran on release 1.2's GDS (run 15), on release 1.3's release GDS (run 19)
+and on release 1.5's (run 25) with no marker, so no marker is listed for
+any of them. The block carries
 no metal fill, as in every release: fill and the kit's density rules are
 left to the chip (section 5).
 

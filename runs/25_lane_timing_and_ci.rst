@@ -17,7 +17,7 @@ release 1.5 delivers no result at LANES = 8. It also timed CI with the
 sign-off bench target beside the others, rebuilt the earlier releases in a
 clean clone, retried release 1.1's equivalence item, regenerated the spare
 cell table from release 1.5's placement and ran the kit's extra DRC rule
-sets on release 1.5's GDS. It made no layout and changed no RTL; the layout
+sets on release 1.5's GDS (no marker). It made no layout and changed no RTL; the layout
 is run 23's, whose record holds its picture.
 
 2 Cycle rules at every LANES value
@@ -156,16 +156,44 @@ DEF (doc/spare_cells.rst, integration notes section 10).
 ==========================================
 
 ``make drc-extra THREADS=1`` ran on release 1.5's GDS (DEF SHA-256
-4b392d7b..., GDS 8f82f18a...) in the clean clone of 8aa659c, with memory
+4b392d7b..., GDS 8f82f18a..., the files that run 24 signed off) in the
+clean clone of 8aa659c, with the time-outs raised eight times and memory
 sampled every 20 s. A first attempt from 08:57 UTC was stopped after five
-hours, without a verdict, when the machine's session ended. The second
-started at 15:58 UTC; its result is in section 7.
+hours, without a verdict, when the machine's session ended. The second ran
+from 15:58 to 21:28 UTC under ``/usr/bin/time`` (5 h 29 min 44 s, largest
+resident size 17,267,136 kB), beside the lane timing runs and CI but no
+sign-off or layout run. Sign-off's DRC check passed with no marker:
 
-7 Results and not run
-=====================
+.. code-block:: text
 
-Extra DRC on release 1.5's GDS: running at the time of this record.
+   PASS  drc          3 of 3 items passed, 19779 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   Number of DRC errors for maximum rule set: 0
 
-Not run: a whole release run of release 1.4 at a commit with run 21's make
-file fix, the extra DRC rule sets on release 1.4's GDS, and the kit's
-density rules (the block has no fill; integration notes section 5).
+=====================================  =======  ========  ===========
+Part                                   Markers  Time (s)  Largest
+                                                          process (GB)
+=====================================  =======  ========  ===========
+GDS against the database               0        about     5.6
+                                                360
+maximal deck (main and extra rules),   0        17,045    17.3
+flat, one thread
+main rules, well tables                0        426       2.6
+main rules, front-end tables           0        1,046     5.1
+main rules, back-end tables            0        883       5.2
+=====================================  =======  ========  ===========
+
+Times are KLayout's own for each deck; memory is the sampled peak, or
+KLayout's own figure for the well and front-end tables. The maximal deck
+took 2,745 s more than on release 1.3's GDS (run 19), with the CI and lane
+timing runs beside it. No marker was found, so nothing is carried into a
+later layout. The density rules were not run, since the block carries no
+fill.
+
+7 Not run
+=========
+
+A whole release run of release 1.4 at a commit with run 21's make file
+fix, the extra DRC rule sets on release 1.4's GDS (release 1.5 replaces it
+for the chip), and the kit's density rules (integration notes section 5).

@@ -267,5 +267,5 @@ written, which that commit holds in their final form.
      - as run 24
      - as run 24
      - as run 24
-     - running
+     - 0 (extra rule sets)
      - 2,898,337
