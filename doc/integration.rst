@@ -508,7 +508,7 @@ power, workload, typical corner (mW)       115.36       114.64
 clock tree power, workload (mW)            15.42        15.50
 sample_clk insertion, slow corner (ns)     2.275-2.634  2.277-2.634
 sample_clk register mean, slow (ns)        2.569        2.569
-sample_clk skew over every sink, slow (ns) 0.359        0.357
+sample_clk skew, every sink, slow (ns)     0.359        0.357
 wire length (um)                           7,954,400    7,956,250
 =========================================  ===========  ===========
 
