@@ -564,7 +564,7 @@ clock tree power, workload (mW)             15.50        16.29
 sample_clk insertion, slow corner (ns)      2.277-2.634  2.299-2.651
 sample_clk register mean, slow (ns)         2.569        2.584
 config_clk insertion, slow corner (ns)      1.108-1.128  2.538-2.578
-flat setup between two instances, slow (ns) +1.623       +0.322
+flat setup, two instances, slow (ns)        +1.623       +0.322
 flat hold between two instances, fast (ns)  +0.480       +0.464
 wire length (um)                            7,956,250    7,921,219
 ==========================================  ===========  ===========
