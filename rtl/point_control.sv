@@ -301,9 +301,11 @@ module point_control #(
     logic                 head_loaded;
     logic [16:0]          head_first_next;
 
-    // Slot numbers past the last entry never occur, and read as zero.
-    assign head_first = (head < SLOT_BITS'(DEPTH)) ? queue_first[head] : '0;
-    assign head_length = (head < SLOT_BITS'(DEPTH)) ? queue_length[head] : '0;
+    // Slot numbers past the last entry never occur, and read as zero. The
+    // test is one bit wider than a slot number, because DEPTH is a power of
+    // two at G = 2 and would read as zero in SLOT_BITS bits.
+    assign head_first = ((SLOT_BITS + 1)'(head) < (SLOT_BITS + 1)'(DEPTH)) ? queue_first[head] : '0;
+    assign head_length = ((SLOT_BITS + 1)'(head) < (SLOT_BITS + 1)'(DEPTH)) ? queue_length[head] : '0;
 
     // Head, queue and released count after the next edge
     assign head_next = !pop ? head : (head == SLOT_BITS'(DEPTH - 1)) ? '0 : head + 1'b1;
@@ -311,7 +313,7 @@ module point_control #(
     assign index_next = output_index + 17'(release_valid);
     assign head_loaded = (push && tail == head_next) || (replace && newest == head_next);
     assign head_first_next = head_loaded ? new_first
-                           : (head_next < SLOT_BITS'(DEPTH)) ? queue_first[head_next] : '0;
+                           : ((SLOT_BITS + 1)'(head_next) < (SLOT_BITS + 1)'(DEPTH)) ? queue_first[head_next] : '0;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

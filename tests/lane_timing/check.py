@@ -14,14 +14,13 @@
 #          keeps the active bank; at the edge that ends cycle t or later it
 #          comes after the swap, which changes ACTIVE_BANK at the edge that
 #          ends cycle t
-# Every line must parse, every LANES value must have START lines, and every
-# value with results must have DROP lines; otherwise the check fails.
+# Every line must parse, and every LANES value must have START, DROP and SWAP
+# lines; otherwise the check fails.
 
 import collections
 import sys
 
 LATE = {4: 0, 8: 4, 12: 4, 16: 8, 20: 9}
-NO_RESULTS = {8}
 
 
 def drop_base(g, r, l2):
@@ -55,7 +54,7 @@ def main(paths):
         late = LATE[lanes]
         if not starts[lanes]:
             errors.append(f"LANES = {lanes}: no pass start measured")
-        if lanes not in NO_RESULTS and not drops[lanes]:
+        if not drops[lanes]:
             errors.append(f"LANES = {lanes}: no drop measured")
         if not swaps[lanes]:
             errors.append(f"LANES = {lanes}: no swap measured")

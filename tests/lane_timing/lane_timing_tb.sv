@@ -142,7 +142,6 @@ module lane_timing_tb;
 
     int     ratio;
     int     length;
-    bit     no_results = 1'b0;
     bit     swaps = 1'b0;
 
     // Edges at which PULSE_PERIOD and ACTIVE_BANK last changed: a change
@@ -225,8 +224,7 @@ module lane_timing_tb;
     endtask
 
     // Passes observed; strobes whose results are dropped
-    task automatic measure(int r, int l2, int passes, int strobes_asked);
-        int     strobes = no_results ? 0 : strobes_asked;
+    task automatic measure(int r, int l2, int passes, int strobes);
         longint j_last [$];
         longint next;
         longint j;
@@ -358,22 +356,18 @@ module lane_timing_tb;
         // FIR2_LENGTH writes leave no bank pending and no strobe requests a swap
         master.write(PULSE_PERIOD, 256);
 
-        // Fill the result buffer and the chain output register. With
-        // +no_results the run has no strobes and measures only pass starts.
-        no_results = $test$plusargs("no_results");
         swaps = $test$plusargs("swaps");
         if (swaps) begin
             master.write(PULSE_PERIOD, 2048);
             for (int r = r_first; r <= r_last; r++)
                 foreach (swap_lengths[k])
-                    // At LANES = 8 no point leaves the point queue, so a
-                    // configuration takes fewer points than its 8 entries
-                    swap_trials(r, swap_lengths[k] <= 2 * G * r ? swap_lengths[k] : 2 * G * r,
-                                G == 2 ? 7 : 21);
+                    swap_trials(r, swap_lengths[k] <= 2 * G * r ? swap_lengths[k] : 2 * G * r, 21);
             $display("LANE_TIMING DONE");
             $finish;
         end
-        if (!no_results) begin
+
+        // Fill the result buffer and the chain output register
+        begin
             longint j;
             longint next;
             configure(8, 8);

@@ -3,16 +3,14 @@
 # run.sh
 # Pass start and drop cycles at one LANES value, over a range of ratios
 # ----------------------------------------------------------------------------
-# usage: run.sh [--no-results] LANES R_FIRST R_LAST [LARGE_RATIOS]
-#   LARGE_RATIOS: a list such as 64,257; --no-results: no strobes, so only
-#   the pass starts are measured (LANES = 8, where no result is delivered);
-#   --swaps: PULSE_PERIOD writes performed around swapping pass starts
+# usage: run.sh [--swaps] LANES R_FIRST R_LAST [LARGE_RATIOS]
+#   LARGE_RATIOS: a list such as 64,257; --swaps: PULSE_PERIOD writes
+#   performed around swapping pass starts
 
 set -euo pipefail
 
 mode=""
 case "${1:-}" in
-    --no-results) mode=+no_results; shift ;;
     --swaps)      mode=+swaps; shift ;;
 esac
 

@@ -3,8 +3,7 @@
 # run_all.sh
 # Every LANES value: pass starts and drops over R = 8 to 31 with every L2,
 # R = 40 and larger ratios at the ends of the L2 range, and writes around
-# swapping passes at R = 12 to 20; then the rules' check. LANES = 8 has no
-# drop runs, because release 1.5 delivers no result at LANES = 8.
+# swapping passes at R = 12 to 20; then the rules' check.
 # ----------------------------------------------------------------------------
 # usage: run_all.sh [JOBS]
 
@@ -19,11 +18,9 @@ export BUILD=$build
 
 runs=""
 for lanes in 4 8 12 16 20; do
-    grid=""
-    [ "$lanes" = 8 ] && grid=--no-results
     runs="$runs
-$grid $lanes 8 31
-$grid $lanes 40 40 64,100,257,1000,4096
+$lanes 8 31
+$lanes 40 40 64,100,257,1000,4096
 --swaps $lanes 12 20"
 done
 
