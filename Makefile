@@ -133,4 +133,4 @@ $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/lane_timing build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/lane_timing build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4 build/rebuild_1_5

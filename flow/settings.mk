@@ -24,15 +24,15 @@ SOURCE_RTL_FILES         := $(if $(wildcard design.json),$(shell python3 -c 'imp
 # Release
 # ============================================================================
 
-# The main sources build release 1.5. Releases 1.0 to 1.4 are rebuilt from
+# The main sources build release 1.6. Releases 1.0 to 1.5 are rebuilt from
 # their own commits (flow/Makefile.releases).
-export RELEASE           ?= 1.5
+export RELEASE           ?= 1.6
 
-ifeq ($(RELEASE),1.5)
-export BUILD_DIR          = build/$(DESIGN)_1_5
+ifeq ($(RELEASE),1.6)
+export BUILD_DIR          = build/$(DESIGN)_1_6
 export RTL_FILES          = $(SOURCE_RTL_FILES)
 else
-$(error RELEASE is 1.5; earlier releases are rebuilt from their own commits)
+$(error RELEASE is 1.6; earlier releases are rebuilt from their own commits)
 endif
 
 # ============================================================================

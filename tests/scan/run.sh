@@ -21,7 +21,7 @@ for argument in "$@"; do
         *)             netlist=$argument ;;
     esac
 done
-netlist=$(realpath -m "${netlist:-$root/${BUILD_DIR:-build/kinross_1_5}/6_final.v}")
+netlist=$(realpath -m "${netlist:-$root/${BUILD_DIR:-build/kinross_1_6}/6_final.v}")
 report=$(realpath -m "${REPORT:-$(dirname "$netlist")/reports/scan_chains.txt}")
 
 fail() {

@@ -7,8 +7,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-views=${VIEWS_DIR:-${BUILD_DIR:-build/kinross_1_5}/views}
-work=${VIEWS_WORK:-${BUILD_DIR:-build/kinross_1_5}/views_work}
+views=${VIEWS_DIR:-${BUILD_DIR:-build/kinross_1_6}/views}
+work=${VIEWS_WORK:-${BUILD_DIR:-build/kinross_1_6}/views_work}
 build=${BUILD:-$work/expect_fail}
 tolerance=${VIEWS_TOLERANCE:-3}
 design=kinross
