@@ -17,13 +17,13 @@ SIGNOFF_CONFIG  = signoff/kinross_$(subst .,_,$(RELEASE)).toml
 SIGNOFF_NAME    = kinross-$(RELEASE)
 
 .PHONY: check-route equivalence-routed scan
-.PHONY: test test-targets model-test unit-test column four-state slices bench-signoff early signoff drc-extra power-variants lane-timing clean
+.PHONY: test test-targets model-test unit-test column four-state slices bench-lanes-8 bench-signoff early signoff drc-extra power-variants lane-timing clean
 
 # ============================================================================
 # Tests
 # ============================================================================
 
-TEST_TARGETS = model-test unit-test column four-state slices bench-signoff place check-floorplan early \
+TEST_TARGETS = model-test unit-test column four-state slices bench-lanes-8 bench-signoff place check-floorplan early \
                final check-route equivalence-routed scan
 
 test: $(TEST_TARGETS)
@@ -52,6 +52,10 @@ four-state:
 slices:
 	bash tests/slices/run.sh
 	bash tests/slices/run.sh --expect-fail
+
+bench-lanes-8:
+	bash tests/lanes_8/run.sh
+	bash tests/lanes_8/run.sh --expect-fail
 
 # ============================================================================
 # Routed layout
@@ -133,4 +137,4 @@ $(SIGNOFF_DIR):
 	mkdir -p $@
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/bench build/lane_timing build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4 build/rebuild_1_5
+	rm -rf $(BUILD_DIR) build/signoff build/unit build/column build/four_state build/slices build/lanes_8 build/bench build/lane_timing build/rebuild_1_0 build/rebuild_1_1 build/rebuild_1_2 build/rebuild_1_3 build/rebuild_1_4 build/rebuild_1_5

@@ -3,12 +3,32 @@
 // Self-checking top-level testbench of the receiver
 // ----------------------------------------------------------------------------
 
-module kinross_tb;
+module kinross_tb #(
+    parameter int LANES = 16
+);
 
     import kinross_bench_pkg::*;
 
     timeunit 1ns;
     timeprecision 1ps;
+
+    // ========================================================================
+    // Lane figures
+    // ========================================================================
+
+    // The design takes LANES only where a run script builds a copy of this
+    // bench with the parameter passed on, since sign-off refuses a bench that
+    // overrides the design's parameters.
+    localparam int GROUPS     = LANES / 4;
+    localparam int FIR1_TAPS  = 2 * LANES;
+    localparam int FIR2_LIMIT = 256 - 2 * (GROUPS - 1) < 255 ? 256 - 2 * (GROUPS - 1) : 255;
+
+    // Smallest ratios at which the register defaults (L2 = 64) and the
+    // longest FIR2 that the register run arms fit the slot limit L2 <= 2GR
+    localparam int LONG_LENGTH   = FIR2_LIMIT < 250 ? FIR2_LIMIT : 250;
+    localparam int DEFAULT_RATIO = (64 + 2 * GROUPS - 1) / (2 * GROUPS) > 8
+                                   ? (64 + 2 * GROUPS - 1) / (2 * GROUPS) : 8;
+    localparam int LONG_RATIO    = (LONG_LENGTH + 2 * GROUPS - 1) / (2 * GROUPS);
 
     // ========================================================================
     // Clocks
@@ -923,12 +943,10 @@ module kinross_tb;
     // Run: workload
     // ========================================================================
 
-    // Tap-products per FIR2 output: four channels of L2 + 2 x L1
-    localparam int TAP_PRODUCTS_PER_OUTPUT = 4 * (64 + 2 * L1);
-
     task automatic run_workload();
         longint span;
         longint products;
+        longint tap_products_per_output;
         int     gate_cycles = -1;
         chain_word_t word;
 
@@ -938,8 +956,10 @@ module kinross_tb;
         $display("FIGURE regeneration_cycles %0d", regeneration_cycles);
         start_segment();
         expect_results(0, point_cycles.size() - 1, end_cycle);
+        // Tap-products per FIR2 output: four channels of L2 + 2 x L1
+        tap_products_per_output = 4 * (longint'(written[FIR2_LENGTH]) + 2 * FIR1_TAPS);
         span = result_cycles[result_cycles.size() - 1] - result_cycles[0];
-        products = longint'(result_cycles.size() - 1) * outputs_per_point * TAP_PRODUCTS_PER_OUTPUT;
+        products = longint'(result_cycles.size() - 1) * outputs_per_point * tap_products_per_output;
         $display("FIGURE tap_products_per_thousand_cycles %0d", (products * 1000 + span / 2) / span);
         expect_quiet(quiet_cycles);
         finish_segment();
@@ -981,8 +1001,8 @@ module kinross_tb;
         logic [4:0] bits = '0;
         bits[REFUSED_RATIO]  = !(ratio >= 8 && ratio <= 4096);
         bits[REFUSED_SHIFT]  = shift > 60;
-        bits[REFUSED_LENGTH] = !(length >= 8 && length <= 250);
-        bits[REFUSED_SLOTS]  = length > 8 * ratio;
+        bits[REFUSED_LENGTH] = !(length >= 8 && length <= FIR2_LIMIT);
+        bits[REFUSED_SLOTS]  = length > 2 * GROUPS * ratio;
         bits[CONFIG_REFUSED] = |bits[4:1];
         return bits;
     endfunction
@@ -994,26 +1014,34 @@ module kinross_tb;
         expect_register(STATUS, 0, what);
         expect_register(ABORT_COUNT, 0, what);
         expect_register(DROP_COUNT, 0, what);
-        for (int k = 0; k < L1; k += 7)
+        for (int k = 0; k < FIR1_TAPS; k += 7)
             expect_register(FIR1_COEFFICIENT + 12'(k), 0, what);
     endtask
 
+    // Below 16 lanes the reset values are refused at ARM = 1, so CIC_RATIO
+    // is raised to the smallest ratio that takes L2 = 64
     task automatic restore_defaults();
         for (int index = 0; index < PLAIN_REGISTERS; index++)
             if (plain_register(index).address != PULSE_PERIOD && plain_register(index).address != PULSE_DUTY)
                 write_register(plain_register(index).address, plain_register(index).reset_value);
+        if (DEFAULT_RATIO != 8)
+            write_register(CIC_RATIO, DEFAULT_RATIO);
     endtask
 
     task automatic run_registers();
         logic [11:0] unlisted [] = '{12'h00D, 12'h00E, 12'h00F, 12'h013, 12'h01F, 12'h020,
-                                     12'h040, 12'h080, 12'h0FF, 12'h120, 12'h13F, 12'h180,
+                                     12'h040, 12'h080, 12'h0FF, FIR1_COEFFICIENT + 12'(FIR1_TAPS),
+                                     12'h13F, 12'h180,
                                      12'h200, 12'h201, 12'h210, 12'h300, 12'h400, 12'h800,
                                      12'h810, 12'hFFF};
-        int cases [][3] = '{'{8, 15, 64}, '{7, 15, 56}, '{7, 15, 64}, '{4096, 60, 250},
-                            '{4097, 60, 250}, '{0, 15, 64}, '{8191, 15, 64}, '{8, 61, 64},
-                            '{8, 63, 64}, '{8, 15, 7}, '{8, 15, 8}, '{32, 15, 251},
-                            '{8, 15, 65}, '{31, 15, 250}, '{32, 15, 250}, '{8, 15, 0},
-                            '{8, 15, 255}, '{7, 61, 7}};
+        // Cases at the limits follow LANES: 2GR at R = 8 and 7, FIR2_LIMIT,
+        // and the slot limit of the longest FIR2 at LONG_RATIO
+        int cases [][3] = '{'{8, 15, 16 * GROUPS}, '{7, 15, 14 * GROUPS}, '{7, 15, 16 * GROUPS},
+                            '{4096, 60, FIR2_LIMIT}, '{4097, 60, FIR2_LIMIT}, '{0, 15, 64},
+                            '{8191, 15, 64}, '{8, 61, 64}, '{8, 63, 64}, '{8, 15, 7}, '{8, 15, 8},
+                            '{LONG_RATIO, 15, FIR2_LIMIT + 1}, '{8, 15, 16 * GROUPS + 1},
+                            '{LONG_RATIO - 1, 15, LONG_LENGTH}, '{LONG_RATIO, 15, LONG_LENGTH},
+                            '{8, 15, 0}, '{8, 15, 255}, '{7, 61, 7}};
         logic [31:0] value;
         logic [31:0] status;
         logic [31:0] status_before;
@@ -1038,12 +1066,12 @@ module kinross_tb;
             write_register(register.address, 32'h5A3C_96E1);
             expect_register(register.address, 32'h5A3C_96E1 & register.mask, "pattern");
         end
-        for (int k = 0; k < L1; k++) begin
+        for (int k = 0; k < FIR1_TAPS; k++) begin
             write_register(FIR1_COEFFICIENT + 12'(k), 32'hFFFF_FFFF);
             expect_register(FIR1_COEFFICIENT + 12'(k), FIR1_MASK, "FIR1 all ones");
             write_register(FIR1_COEFFICIENT + 12'(k), 32'(k * 32'h0000_2F1D + 32'h0001_5555));
         end
-        for (int k = 0; k < L1; k++)
+        for (int k = 0; k < FIR1_TAPS; k++)
             expect_register(FIR1_COEFFICIENT + 12'(k), (k * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
                             "FIR1 pattern");
         expect_register(CONTROL, 0, "CONTROL untouched");
@@ -1060,7 +1088,7 @@ module kinross_tb;
                             "after unlisted writes");
         foreach (unlisted[index])
             expect_register(unlisted[index], 0, "unlisted after write");
-        for (int k = 0; k < L1; k++)
+        for (int k = 0; k < FIR1_TAPS; k++)
             expect_register(FIR1_COEFFICIENT + 12'(k), (k * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
                             "FIR1 after unlisted writes");
         restore_defaults();
@@ -1090,13 +1118,13 @@ module kinross_tb;
         write_register(CONTROL, 1);
         read_status(status_before);
         write_register(NCO_FREQUENCY, 32'h1234_5678);
-        write_register(CIC_RATIO, 16);
+        write_register(CIC_RATIO, 2 * DEFAULT_RATIO);
         write_register(CIC_SHIFT, 20);
         write_register(FIR2_LENGTH, 32);
         write_register(FIR1_COEFFICIENT + 5, 32'h0000_1111);
         write_register(CONTROL, 32'h3);
         expect_register(NCO_FREQUENCY, 0, "fixed while armed");
-        expect_register(CIC_RATIO, 8, "fixed while armed");
+        expect_register(CIC_RATIO, DEFAULT_RATIO, "fixed while armed");
         expect_register(CIC_SHIFT, 15, "fixed while armed");
         expect_register(FIR2_LENGTH, 64, "fixed while armed");
         expect_register(FIR1_COEFFICIENT + 5, (5 * 32'h0000_2F1D + 32'h0001_5555) & FIR1_MASK,
@@ -1115,8 +1143,8 @@ module kinross_tb;
         restore_defaults();
         write_register(CONTROL, 0);
         expect_status_bit(ARMED, 1'b0, "disarm");
-        write_register(CIC_RATIO, 16);
-        expect_register(CIC_RATIO, 16, "writable after disarm");
+        write_register(CIC_RATIO, 2 * DEFAULT_RATIO);
+        expect_register(CIC_RATIO, 2 * DEFAULT_RATIO, "writable after disarm");
         write_register(CONTROL, 2);
         expect_register(CONTROL, 2, "WINDOWED while disarmed");
         write_register(CONTROL, 0);
@@ -1131,8 +1159,8 @@ module kinross_tb;
         write_register(PULSE_PERIOD, 40000);
         wait_status_bit(GENERATOR_BUSY, 1'b0, 20000, "generator, Lh > L2");
         expect_status_bit(GENERATOR_REFUSED, 1'b1, "generator, Lh > L2");
-        write_register(FIR2_LENGTH, 250);
-        write_register(CIC_RATIO, 32);
+        write_register(FIR2_LENGTH, LONG_LENGTH);
+        write_register(CIC_RATIO, LONG_RATIO);
         write_register(PULSE_DUTY, 200);
         write_register(PULSE_PERIOD, 60000);
         // 256 bank words per SRAM take at least 256 cycles, longer than a read
@@ -2258,6 +2286,8 @@ module kinross_tb;
             "cic_window":     watchdog_cycles = 20_000;
             default:          bench_fail({"unknown test ", test_name});
         endcase
+        // The cases raise CIC_RATIO below 16 lanes
+        watchdog_cycles = watchdog_cycles * 16 / (LANES < 16 ? LANES : 16);
         fork
             begin
                 #(watchdog_cycles * sample_period);
