@@ -561,3 +561,36 @@ each. Run 24 is the release run of release 1.5.
        routed wires, and the clock check holds the window for both clocks.
      - the clock check at the slow corner in both modes (run 23: config_clk
        2.538 to 2.578 ns)
+
+8 Release 1.6
+=============
+
+The lane timing measurement of run 25 ran release 1.5 at every LANES value
+and found that it delivers no correct result at ``LANES = 8``. Every cast
+and compare of a count derived from LANES was then read at ``LANES = 4`` to
+20, and a lint run at each value flagged constant compares. The finding is
+listed below with its fix and cover. Run 26 is the release run of release
+1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - Point control's head tests compare a slot number with the queue's
+       entry count cast to the slot number's width. At ``LANES = 8`` the
+       count, 8, reads as zero in three bits, so the head's first output
+       and length read as zero and no point gives its result.
+     - serious
+     - The tests compare in one bit more than a slot number. No other
+       count derived from LANES exceeds its width at any accepted value.
+       The netlist at ``LANES = 16`` is unchanged.
+     - ``make bench-lanes-8`` (twelve runs at ``LANES = 8``, each of the
+       eleven that check results failing on release 1.5's point control),
+       ``make lane-timing`` at every LANES value, and the assertion
+       ``head_due_matches``

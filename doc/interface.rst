@@ -347,4 +347,3 @@ at LANES = 20 with ``L2 = 8``. That is ``y + 2 L2 + 107`` at LANES = 4 and
 one of cycles ``e`` to ``e + D``, because the pass that computes ``j_last``
 can start up to ``D`` cycles late (specification, section 4, ``D`` by
 LANES), and a read or write in that span may come before or after it.
-Release 1.5 delivers no result at LANES = 8 (specification, section 19.5).

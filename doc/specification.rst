@@ -31,8 +31,7 @@ are 0 = reference I, 1 = reference Q, 2 = test I and 3 = test Q.
 The parameter ``LANES`` (16; 4 to 20 in steps of four) sets the number of MAC
 lanes. ``G = LANES / 4`` is the number of lane groups and ``L1 = 2 x LANES``
 is the first FIR stage's length. All figures below are for ``LANES = 16``
-unless a formula is given. Release 1.5 delivers no result at ``LANES = 8``
-(section 19.5).
+unless a formula is given.
 
 2 Data flow and arithmetic
 ==========================
@@ -764,9 +763,9 @@ inputs (section 5).
 13 Layout flow
 ==============
 
-Release 1.5 is built by ``make final`` from the committed files, one stage
+Release 1.6 is built by ``make final`` from the committed files, one stage
 after the other, and every stage saves its checkpoint as a database and a
-DEF under build/kinross_1_5/. A later change restarts at the first stage
+DEF under build/kinross_1_6/. A later change restarts at the first stage
 whose inputs it touches. The stages and their scripts (under flow/) are
 listed below.
 
@@ -1116,7 +1115,7 @@ dont_touch, their names begin with ``spare_``, and they sit on no scan chain
 and no clock, so the floorplan and scan check leaves them out and counts
 them. Release 1.2 and later fix the groups at the same places before
 global placement (section 13.1). The spare cell table below is generated
-from the spare group report of release 1.5's placement stage.
+from the spare group report of release 1.6's placement stage.
 
 .. include:: spare_cells.rst
    :start-after: .. places-begin
@@ -1168,6 +1167,9 @@ CIC slice proof             ``make unit-test``              the slice decode for
                                                             (section 17.1)
 slice threshold runs        ``make slices``                 the bench on both sides of every slice
                                                             threshold, and a late slice caught
+LANES = 8 runs              ``make bench-lanes-8``          the bench's runs at ``LANES = 8`` give the
+                                                            model's results, and release 1.5's point
+                                                            control is caught (section 20)
 column                      ``make column``                 four stacked instances give the model's
                                                             results
 four-state run              ``make four-state``             no control output unknown after reset
@@ -1192,8 +1194,7 @@ endpoint trace              ``make RELEASE=1.4              every endpoint that 
                                                             net (section 18.4), at commit dd38737
 lane timing                 ``make lane-timing``            pass starts, drops and writes around swapping
                                                             passes at every LANES value meet section 4
-                                                            and the interface specification's section 4;
-                                                            fails at LANES = 8 (section 19.5)
+                                                            and the interface specification's section 4
 ==========================  ==============================  ==============================================
 
 15.1 Clipping runs
@@ -1304,7 +1305,6 @@ The weaknesses below are known and left as they are.
   sample side can then perform the access once more after the reset
   (interface specification, section 3.2). The bench cannot place a reset
   within a setup time, and this case was found by reading the RTL.
-* Release 1.5 delivers no result at ``LANES = 8`` (section 19.5).
 * Release 1.0 scaled resistance and capacitance together by 1.11, 1.00 and
   0.89 for its corners, and its typical view came out at 0.90 of nominal,
   because the scaling steps of its extraction compounded. Release 1.0 stays
@@ -1686,8 +1686,8 @@ by coupling to the new or removed wiring.
 
 Release 1.5 is release 1.4's function with the two mends below, laid out
 anew by the flow of section 13 from synthesis to GDS on release 1.0's
-outline, pins and pin order. The main sources hold its RTL, model,
-testbench and cases.
+outline, pins and pin order. Commit 62a1c23 holds its RTL, model,
+testbench and cases, and ``make rebuild-1.5`` builds it from there.
 
 19.1 Register port and sample-domain reset
 ------------------------------------------
@@ -1733,17 +1733,35 @@ ports, pins, pin order and outline against the committed start DEF, and
 sets the goal of at most 125 mW. It plants release 1.4's register port and
 point control (tests/faults/) as faults that the bench must catch.
 
-19.5 Erratum 4, no result at LANES = 8
---------------------------------------
+20 Release 1.6
+==============
 
-Point control's queue has ``2G + 4`` entries, and its head tests compare a
-slot number with the entry count cast to the slot number's width. At
-``LANES = 8`` the count, 8, does not fit in three bits and reads as zero, so
-no slot passes the test, the head reads as first output 0 and no point
-starts its sum. Release 1.5 at ``LANES = 8`` delivers no result, and the
-head_due assertion fails once points are queued. The other values (6, 10,
-12 and 14 entries) are not affected, and the hardened block has
-``LANES = 16``. Every release from 1.0 has the test. The testbench runs
-at ``LANES = 16``; the lane timing runs of section 15 run every value.
-Comparing in one bit more mends it; the main sources keep release 1.5's RTL,
-so the mend is open.
+Release 1.6 is release 1.5 with point control's head tests made for every
+LANES value. Point control compares a slot number with the queue's entry
+count (``2G + 4``) in one bit more than a slot number has, because the
+count is a power of two at ``LANES = 8`` and would read as zero in the slot
+number's width. Every other cast or compare of a count derived from LANES
+fits its width at ``LANES = 4`` to 20. At ``LANES = 16`` the function is
+release 1.5's, synthesis gives release 1.5's netlist, and the flow of
+section 13 gives release 1.5's final layout byte for byte (run 26). The
+main sources hold its RTL, model, testbench and cases.
+
+20.1 Verification at other LANES values
+---------------------------------------
+
+The testbench takes LANES from a parameter of its top. Sign-off runs it at
+``LANES = 16``, since it refuses a bench that overrides the design's
+parameters. ``make bench-lanes-8`` runs all twelve runs at ``LANES = 8``
+against a case set that the reference model writes for that value, and
+then on release 1.5's point control, where every run that checks results
+must fail (section 15). ``make lane-timing`` measures the pass starts,
+drops and swaps of section 4 at every LANES value. The runs at
+``LANES = 8`` are not part of sign-off's mutant and coverage checks.
+
+20.2 Sign-off
+-------------
+
+signoff/kinross_1_6.toml is release 1.5's configuration for the new build
+folder. It plants release 1.4's register port and point control as faults
+that the bench must catch. Release 1.5's point control differs only at
+``LANES = 8``, so ``make bench-lanes-8`` plants it in its failing form.
