@@ -101,3 +101,20 @@ kinross-1.5,setup_slack_ns,0.515059
 kinross-1.5,synth_cells,164039
 kinross-1.5,timed_endpoints,83902
 kinross-1.5,wire_length_um,7.92122e+06
+kinross-1.6,bench_chain_pass_cycles,2
+kinross-1.6,bench_regeneration_cycles,1500
+kinross-1.6,bench_tap_products_per_thousand_cycles,16000
+kinross-1.6,bench_trigger_gate_cycles,3
+kinross-1.6,cell_area_um2,2.89834e+06
+kinross-1.6,core_area_um2,4.96175e+06
+kinross-1.6,die_area_um2,5.04639e+06
+kinross-1.6,excepted_endpoints,3442
+kinross-1.6,exceptions,14
+kinross-1.6,hold_slack_ns,0.036661
+kinross-1.6,max_delays_ns,48
+kinross-1.6,period_ns,8
+kinross-1.6,power_mw,115.447
+kinross-1.6,setup_slack_ns,0.515059
+kinross-1.6,synth_cells,164039
+kinross-1.6,timed_endpoints,83902
+kinross-1.6,wire_length_um,7.92122e+06
