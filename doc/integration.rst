@@ -7,13 +7,16 @@
 Kinross-PRD receiver macro: integration
 ==========================================
 
-Release 1.5 is the release that the chip takes. It is a new layout of
-release 1.4's function with two faults of the RTL mended and config_clk's
-insertion delay inside the window, on release 1.0's outline, pins and pin
-order. Sections 1 to 5 give its figures, from its layout and whole sign-off
-run (run 23) and its release run (run 24). Sections 6 to 10 give what each
-later release changed for the chip, and section 10 sets release 1.5's
-figures beside release 1.4's.
+Release 1.6 is the release that the chip takes. Its layout is release
+1.5's byte for byte, a new layout of release 1.4's function with two faults
+of the RTL mended and config_clk's insertion delay inside the window, on
+release 1.0's outline, pins and pin order. Release 1.6 adds a mend of point
+control that acts only at ``LANES = 8``, so for the chip it is release 1.5
+(section 11). Sections 1 to 5 give its figures, from release 1.5's layout
+and whole sign-off run (run 23), its release run (run 24) and release 1.6's
+release run (run 26). Sections 6 to 11 give what each later release changed
+for the chip, and section 10 sets release 1.5's figures beside release
+1.4's.
 
 1 Column
 ========
@@ -574,3 +577,16 @@ the placer put the trigger pass-through register (front.capture.trigger_pin)
 3.2 mm from the trigger pins, so the trigger path between the instances
 crosses the strip twice. It is met at every corner and mode, and the port
 budgets of the interface specification hold.
+
+11 Release 1.6
+==============
+
+Release 1.6 mends point control's head tests, which at ``LANES = 8`` read
+the queue's entry count as zero (specification, section 20). At
+``LANES = 16`` the function is release 1.5's. Synthesis gives release 1.5's
+netlist, and the flow gives release 1.5's final DEF byte for byte (SHA-256
+4b392d7b...) and its GDS equal but for the time stamps of its library and
+structure records. Masks, views, pins, pin order, timing, power and the
+spare cells are therefore release 1.5's, and a chip built with release 1.5
+holds release 1.6's function. Its release run (run 26) gave release 1.5's
+figures again.

@@ -269,3 +269,14 @@ written, which that commit holds in their final form.
      - as run 24
      - 0 (extra rule sets)
      - 2,898,337
+   * - 26
+     - fc5cc11 to 08076cb
+     - release 1.6, point control mended for LANES = 8, testbench at LANES =
+       8, layout equal to release 1.5's, release run from a clean checkout
+       (SIGNOFF PASS, every own check passed), CI
+     - +0.515
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 2,898,337
